@@ -1,0 +1,247 @@
+// Pass control for the line pipeline. An accepted px_sol, or a flush of the stored line once
+// ENABLE is clear, starts a pass of 512 addresses, and the next start waits until the counter
+// has run 520 cycles. The framing checks follow the beats at the pins, so the stored line and
+// its copies are settled before the next start. Stage tags, gate enables and status live here.
+module line_sequencer #(
+  parameter int COMPONENTS = 3
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+
+  input  logic                            px_valid,
+  input  logic                            px_sol,
+  input  logic                            sol,
+  input  logic                            xoff,
+
+  input  logic                            enable,
+  input  logic [4:0]                      proj_shift,
+  input  logic [4:0]                      recon_shift,
+  input  logic [4:0]                      rate,
+  input  logic [31:0]                     weights,
+  input  logic                            clear_framing,
+  input  logic                            clear_overflow,
+
+  output logic                            start,
+  output logic                            port_enable,
+  output logic [8:0]                      address,
+  output logic                            write_bank,
+  output logic                            busy,
+  output logic                            datapath_enable,
+  output logic                            update_enable,
+
+  output logic                            accumulate,
+  output logic                            accumulate_first,
+  output logic                            coefficient_ready,
+  output logic                            coefficient_load,
+  output logic                            residual_valid,
+  output logic                            residual_first,
+  output logic                            update_write,
+
+  output logic [4:0]                      line_proj_shift,
+  output logic [4:0]                      pass_recon_shift,
+  output logic [4:0]                      pass_rate,
+  output logic [31:0]                     pass_weights,
+
+  input  logic [COMPONENTS-1:0][11:0]     coefficients,
+  output logic [47:0]                     record_coefficients,
+  output logic [7:0]                      record_line,
+  output logic [1:0]                      record_flags,
+
+  input  logic                            fit_busy,
+  input  logic                            group_lost,
+
+  output logic                            status_idle,
+  output logic                            status_framing,
+  output logic                            status_overflow,
+  output logic [15:0]                     lines_accepted,
+  output logic [15:0]                     lines_dropped,
+  output logic [15:0]                     groups_lost
+);
+
+  logic [9:0]  count;
+  logic        ready;
+  logic        line_start;
+  logic        flush_start;
+  logic        refused;
+
+  logic        receiving;
+  logic        expect_beat;
+  logic        beat_ok;
+  logic        last_beat_sampled;
+  logic        line_whole;
+  logic        line_stored;
+  logic        line_failed;
+  logic        stored;
+
+  logic [6:1]  stage_valid;
+  logic        pass_stored;
+  logic        update_pass;
+
+  logic [4:0]  line_recon_shift;
+  logic [4:0]  line_rate;
+  logic [31:0] line_weights;
+  logic        line_xoff;
+  logic [7:0]  line_label;
+  logic [7:0]  line_number;
+
+  logic        framing_error;
+  logic        result_overflow;
+
+  // pass start and spacing
+  assign ready = count == 10'd0;
+  assign line_start = sol && ready;
+  assign flush_start = !sol && !enable && stored && ready;
+  assign refused = sol && !ready;
+  assign start = line_start || flush_start;
+
+  // The counter runs from 1 at the first address to 519 and then rests at 0, so a start is
+  // allowed exactly 520 cycles after the previous one. Its low bits are the SRAM address.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 10'd0;
+    end else if (start) begin
+      count <= 10'd1;
+    end else if (count == 10'd519) begin
+      count <= 10'd0;
+    end else if (count != 10'd0) begin
+      count <= count + 10'd1;
+    end
+  end
+
+  assign address = count[8:0];
+  assign port_enable = start || (count != 10'd0 && !count[9]);
+  assign busy = start || count != 10'd0 || fit_busy;
+
+  // Framing, from the pins. Beat j + 1 is at the pins while the counter holds j.
+  assign expect_beat = line_start || receiving;
+  assign beat_ok = px_valid && !px_sol;
+  assign line_whole = last_beat_sampled && !beat_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      receiving <= 1'b0;
+      last_beat_sampled <= 1'b0;
+      line_failed <= 1'b0;
+      line_stored <= 1'b0;
+    end else begin
+      receiving <= expect_beat && beat_ok && count != 10'd510;
+      last_beat_sampled <= expect_beat && beat_ok && count == 10'd510;
+      line_failed <= (expect_beat && !beat_ok) || (last_beat_sampled && beat_ok);
+      line_stored <= line_whole;
+    end
+  end
+
+  // stored line and ping-pong bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored <= 1'b0;
+      write_bank <= 1'b0;
+    end else if (line_whole) begin
+      stored <= 1'b1;
+      write_bank <= !write_bank;
+    end else if (start) begin
+      stored <= 1'b0;
+    end
+  end
+
+  // settings copy of the arriving line
+  always_ff @(posedge clk) begin
+    if (line_start) begin
+      line_proj_shift <= proj_shift;
+      line_recon_shift <= recon_shift;
+      line_rate <= rate;
+      line_weights <= weights;
+      line_xoff <= xoff;
+      line_label <= line_number;
+    end
+  end
+
+  // Copy of the stored line for the pass that reconstructs it. The arriving copy above still
+  // holds the stored line's values at the start edge, because a start is its only writer.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pass_recon_shift <= line_recon_shift;
+      pass_rate <= line_rate;
+      pass_weights <= line_weights;
+      record_line <= line_label;
+      record_flags <= {flush_start, line_xoff};
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_record
+    if (k < COMPONENTS) begin : g_present
+      always_ff @(posedge clk) begin
+        if (start) begin
+          record_coefficients[12*k +: 12] <= coefficients[k];
+        end
+      end
+    end else begin : g_absent
+      assign record_coefficients[12*k +: 12] = 12'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_stored <= 1'b0;
+      update_pass <= 1'b0;
+    end else if (start) begin
+      pass_stored <= stored;
+      update_pass <= stored && line_xoff;
+    end else if (count == 10'd519) begin
+      update_pass <= 1'b0;
+    end
+  end
+
+  // stage tags, stage n holds address j after edge n
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[5:1], port_enable};
+    end
+  end
+
+  // Passes are at least eight idle cycles apart, so first and last are found from neighbours.
+  assign accumulate = stage_valid[3];
+  assign accumulate_first = stage_valid[3] && !stage_valid[4];
+  assign coefficient_ready = stage_valid[4] && !stage_valid[3];
+  assign coefficient_load = stage_valid[5] && !stage_valid[4];
+  assign residual_valid = stage_valid[5] && pass_stored;
+  assign residual_first = stage_valid[5] && !stage_valid[6] && pass_stored;
+  assign update_write = stage_valid[6] && update_pass;
+
+  // Clock-gate enables. The datapath gate also stays open in reset so that its flops clear.
+  assign datapath_enable = busy || !rst_n;
+  assign update_enable = (start && stored && line_xoff) || update_pass;
+
+  // line number and counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_number <= 8'd0;
+      lines_accepted <= 16'd0;
+      lines_dropped <= 16'd0;
+      groups_lost <= 16'd0;
+    end else begin
+      line_number <= line_number + 8'(sol);
+      lines_accepted <= lines_accepted + 16'(line_stored);
+      lines_dropped <= lines_dropped + 16'(line_failed) + 16'(refused);
+      groups_lost <= groups_lost + 16'(group_lost);
+    end
+  end
+
+  // sticky status, set wins over clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framing_error <= 1'b0;
+      result_overflow <= 1'b0;
+    end else begin
+      framing_error <= (framing_error && !clear_framing) || line_failed || refused;
+      result_overflow <= (result_overflow && !clear_overflow) || group_lost;
+    end
+  end
+
+  assign status_idle = !busy && !stored;
+  assign status_framing = framing_error;
+  assign status_overflow = result_overflow;
+
+endmodule

@@ -1,0 +1,188 @@
+// AXI4-Lite register slave on the control clock: settings, status, counters and basis access.
+// One transaction runs at a time, and its phase is held in the handshake flops themselves
+// (ready, request, response valid). The address is decoded a cycle after it is taken, and a
+// basis word is reached through a four-phase request to the core that holds address and data.
+module register_file #(
+  parameter int COMPONENTS = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Address bits 1:0 are ignored, as every register and basis word is a whole 32-bit word.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [13:0] axil_awaddr,
+  input  logic        axil_awvalid,
+  output logic        axil_awready,
+  input  logic [31:0] axil_wdata,
+  input  logic [3:0]  axil_wstrb,
+  input  logic        axil_wvalid,
+  output logic        axil_wready,
+  output logic [1:0]  axil_bresp,
+  output logic        axil_bvalid,
+  input  logic        axil_bready,
+  input  logic [13:0] axil_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        axil_arvalid,
+  output logic        axil_arready,
+  output logic [31:0] axil_rdata,
+  output logic [1:0]  axil_rresp,
+  output logic        axil_rvalid,
+  input  logic        axil_rready,
+
+  output logic        enable,
+  output logic [4:0]  proj_shift,
+  output logic [4:0]  recon_shift,
+  output logic [4:0]  rate,
+  output logic [31:0] weights,
+  output logic        clear_framing,
+  output logic        clear_overflow,
+  output logic        basis_req,
+  output logic        basis_write,
+  output logic [1:0]  basis_component,
+  output logic [8:0]  basis_word,
+  output logic [31:0] basis_wdata,
+  output logic [3:0]  basis_strb,
+  input  logic        basis_ack,
+  input  logic        basis_err,
+  input  logic [31:0] basis_rdata,
+  input  logic        status_idle,
+  input  logic        status_framing,
+  input  logic        status_overflow,
+  input  logic [15:0] lines_accepted,
+  input  logic [15:0] lines_dropped,
+  input  logic [15:0] groups_lost
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  logic        write_ready;
+  logic        execute;
+  logic        slave_idle;
+  logic [13:2] address;
+  logic [1:0]  response;
+  logic        register_hit;
+  logic        basis_hit;
+  logic [2:0]  region;
+  logic [31:0] register_data;
+
+  assign axil_awready = write_ready;
+  assign axil_wready = write_ready;
+  assign axil_bresp = response;
+  assign axil_rresp = response;
+
+  // transaction phase
+  assign slave_idle = !(write_ready || axil_arready || execute || basis_req || axil_bvalid || axil_rvalid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ready <= 1'b0;
+      axil_arready <= 1'b0;
+      execute <= 1'b0;
+      basis_req <= 1'b0;
+      axil_bvalid <= 1'b0;
+      axil_rvalid <= 1'b0;
+    end else begin
+      write_ready <= slave_idle && axil_awvalid && axil_wvalid;
+      axil_arready <= slave_idle && axil_arvalid && !(axil_awvalid && axil_wvalid);
+      execute <= write_ready || axil_arready || (execute && basis_hit && basis_ack);
+      basis_req <= (execute && basis_hit && !basis_ack) || (basis_req && !basis_ack);
+      axil_bvalid <= (basis_write && ((execute && !basis_hit) || (basis_req && basis_ack))) || (axil_bvalid && !axil_bready);
+      axil_rvalid <= (!basis_write && ((execute && !basis_hit) || (basis_req && basis_ack))) || (axil_rvalid && !axil_rready);
+    end
+  end
+
+  // Address, data, strobes and direction have no reset and change only when a transaction
+  // is taken, so they stay put while a basis request is up, a control reset included.
+  // Register writes use the same data and strobes.
+  always_ff @(posedge clk) begin
+    if (write_ready) begin
+      address <= axil_awaddr[13:2];
+      basis_wdata <= axil_wdata;
+      basis_strb <= axil_wstrb;
+      basis_write <= 1'b1;
+    end else if (axil_arready) begin
+      address <= axil_araddr[13:2];
+      basis_write <= 1'b0;
+    end
+  end
+
+  // Basis component k sits at 0x1000 + k*0x800, so address bits 13:11 run from 2 for
+  // component 0 to 5 for component 3, and bits 13 and 11 give k directly.
+  assign region = address[13:11];
+  assign register_hit = address[13:5] == 9'd0;
+  assign basis_hit = region >= 3'd2 && 32'(region) < COMPONENTS + 2;
+  assign basis_component = {address[13], address[11]};
+  assign basis_word = address[10:2];
+
+  // register read data
+  always_comb begin
+    case (address[4:2])
+      3'd0: register_data = {31'd0, enable};
+      3'd1: register_data = {11'd0, rate, 3'd0, recon_shift, 3'd0, proj_shift};
+      3'd2: register_data = weights;
+      3'd3: register_data = {29'd0, status_overflow, status_framing, status_idle};
+      3'd4: register_data = {16'd0, lines_accepted};
+      3'd5: register_data = {16'd0, lines_dropped};
+      3'd6: register_data = {16'd0, groups_lost};
+      default: register_data = {28'd0, 4'(COMPONENTS)};
+    endcase
+  end
+
+  // responses
+  always_ff @(posedge clk) begin
+    if (execute && !basis_hit) begin
+      response <= register_hit ? OKAY : DECERR;
+      axil_rdata <= register_hit ? register_data : 32'd0;
+    end else if (basis_req && basis_ack) begin
+      response <= basis_err ? SLVERR : OKAY;
+      axil_rdata <= basis_err ? 32'd0 : basis_rdata;
+    end
+  end
+
+  // settings, written byte by byte
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable <= 1'b0;
+      proj_shift <= 5'd9;
+      recon_shift <= 5'd9;
+      rate <= 5'd16;
+      weights <= 32'h0101_0101;
+    end else if (execute && basis_write && register_hit) begin
+      if (address[4:2] == 3'd0 && basis_strb[0]) begin
+        enable <= basis_wdata[0];
+      end
+      if (address[4:2] == 3'd1) begin
+        if (basis_strb[0]) begin
+          proj_shift <= basis_wdata[4:0];
+        end
+        if (basis_strb[1]) begin
+          recon_shift <= basis_wdata[12:8];
+        end
+        if (basis_strb[2]) begin
+          rate <= basis_wdata[20:16];
+        end
+      end
+      if (address[4:2] == 3'd2) begin
+        for (int b = 0; b < 4; b++) begin
+          if (basis_strb[b]) begin
+            weights[8*b +: 8] <= basis_wdata[8*b +: 8];
+          end
+        end
+      end
+    end
+  end
+
+  // status clears, one cycle each
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_framing <= 1'b0;
+      clear_overflow <= 1'b0;
+    end else begin
+      clear_framing <= execute && basis_write && register_hit && address[4:2] == 3'd3 && basis_strb[0] && basis_wdata[1];
+      clear_overflow <= execute && basis_write && register_hit && address[4:2] == 3'd3 && basis_strb[0] && basis_wdata[2];
+    end
+  end
+
+endmodule
