@@ -81,7 +81,7 @@ When an update takes effect
 ---------------------------
 
 In pass n+1 word j is read on port A at one edge and written back on port B
-six edges later. By then the projection of line n+1 has already used the old
+seven edges later. By then the projection of line n+1 has already used the old
 word. The rule is:
 
     An update made from line n (written during pass n+1) is used by every step
@@ -298,16 +298,24 @@ beat j at the pins (edge 0 of beat j).
      - Projection products ``x * b10`` and reconstruction products
        ``c * b10``
    * - 4
-     - Projection accumulators. Reconstruction sums rounded and subtracted,
-       residual pair j.
+     - Projection accumulators. Reconstruction lane sums over the
+       components.
    * - 5
-     - After the last beat, the coefficient shifted, rounded and saturated.
-       Update products ``c * r``.
+     - Residual pair j (shift, round, subtract, saturate). After the last
+       beat, the coefficient shifted, rounded and saturated.
    * - 6
      - After the last beat, the coefficients at the reconstruction
-       multipliers. New basis values.
+       multipliers. Update products ``c * r``.
    * - 7
+     - New basis values and the port B controls
+   * - 8
      - Port B writes word j (update passes only)
+
+The residual has a stage of its own (edges 4 and 5) because its three-way sum
+spans about 1,150 um of the central band before rounding, subtraction and
+saturation. The coefficient path does not pass through this stage, so the
+latency is unchanged, and the port B write moves to seven edges after the
+port A read.
 
 Over a whole pass, with S the edge that registers ``px_sol`` and beat 0 (the
 start edge of the pass), this gives the following timeline. A flush uses the
@@ -321,9 +329,9 @@ same timeline with S set by the sequencer's own counter.
      - Event
    * - S + j + 1
      - port A read of word j, j = 0 to 511
-   * - S + j + 4
+   * - S + j + 5
      - residual pair j
-   * - S + j + 7
+   * - S + j + 8
      - port B write of word j
    * - S + 511
      - last beat registered (edge L)
@@ -331,11 +339,11 @@ same timeline with S set by the sequencer's own counter.
      - a 513th beat would be registered here
    * - S + 514
      - last reconstruction product of the pass
-   * - S + 515
+   * - S + 516
      - last residual pair
    * - S + 517
      - arriving line's coefficients at the reconstruction multipliers (L + 6)
-   * - S + 518
+   * - S + 519
      - last port B write
    * - S + 520
      - earliest start of the next pass
@@ -345,20 +353,13 @@ same timeline with S set by the sequencer's own counter.
      - earliest reconstruction product of the next pass
 
 Three hazards are closed by this spacing. Port A never reads a word that port
-B writes in the same cycle, because within a pass reads lead writes by six
-addresses and the last write (S + 518) comes before the next pass's first
+B writes in the same cycle, because within a pass reads lead writes by seven
+addresses and the last write (S + 519) comes before the next pass's first
 read (S + 521). The reconstruction copy of the coefficients loads at S + 517,
 after the pass's last reconstruction product and before the next pass's first
 one. The update array keeps its own copy of the coefficients, loaded at the
 start of the pass that uses it, so that its clock gate can stay closed on
 other passes.
-
-The residual stage between edges 3 and 4 carries a sum over all components
-across about 1,150 um of the central band, then rounding, subtraction and
-saturation. It is the likeliest setup miss. If it misses at the first
-placement, a register is added there, which moves the residuals by one edge
-and the last port B write to S + 519, still ahead of S + 521. The coefficient
-path does not pass through this stage.
 
 Coefficient latency
 -------------------
@@ -383,7 +384,7 @@ have replaced the stored line's by the time the group is assembled.
 
 The drain of a pass lasts from its last address until its group has been
 written to the result FIFO or dropped, and its last port B write is done. It
-always ends after S + 518. Its exact last cycle is set by the divider and is
+always ends after S + 519. Its exact last cycle is set by the divider and is
 not part of the interface.
 
 
