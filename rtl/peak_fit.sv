@@ -123,6 +123,11 @@ module peak_fit (
   assign boundary = peak_index == 10'd7 || peak_index == 10'd1023;
   assign flat_right = fall == 26'sd0;
 
+  // Restoring division, one quotient bit a cycle. The doubled remainder stays below twice the
+  // divisor, so the 26-bit difference cannot wrap and its top bit is the sign.
+  assign doubled = {remainder, 1'b0};
+  assign trial = doubled - {1'b0, divisor};
+
   always_ff @(posedge clk) begin
     if (dividing && step == 3'd0) begin
       peak_value <= peak;
@@ -135,16 +140,7 @@ module peak_fit (
         remainder <= flat_right ? 25'd0 : 25'(rise);
         edge_whole <= peak_index - (flat_right ? 10'd3 : 10'd4);
       end
-    end
-  end
-
-  // Restoring division, one quotient bit a cycle. The doubled remainder stays below twice the
-  // divisor, so the 26-bit difference cannot wrap and its top bit is the sign.
-  assign doubled = {remainder, 1'b0};
-  assign trial = doubled - {1'b0, divisor};
-
-  always_ff @(posedge clk) begin
-    if (dividing && step != 3'd0) begin
+    end else if (dividing) begin
       remainder <= trial[25] ? doubled[24:0] : trial[24:0];
       edge_fraction <= {edge_fraction[4:0], !trial[25]};
     end
