@@ -84,6 +84,11 @@ module line_sequencer #(
   logic [7:0]  line_label;
   logic [7:0]  line_number;
 
+  logic [4:0]  sampled_proj_shift;
+  logic [4:0]  sampled_recon_shift;
+  logic [4:0]  sampled_rate;
+  logic [31:0] sampled_weights;
+
   logic        framing_error;
   logic        result_overflow;
 
@@ -144,13 +149,22 @@ module line_sequencer #(
     end
   end
 
+  // Settings as they stood at the edge that registered px_sol. The start is decided one edge
+  // later, and a control reset or write may change the settings at that edge.
+  always_ff @(posedge clk) begin
+    sampled_proj_shift <= proj_shift;
+    sampled_recon_shift <= recon_shift;
+    sampled_rate <= rate;
+    sampled_weights <= weights;
+  end
+
   // settings copy of the arriving line
   always_ff @(posedge clk) begin
     if (line_start) begin
-      line_proj_shift <= proj_shift;
-      line_recon_shift <= recon_shift;
-      line_rate <= rate;
-      line_weights <= weights;
+      line_proj_shift <= sampled_proj_shift;
+      line_recon_shift <= sampled_recon_shift;
+      line_rate <= sampled_rate;
+      line_weights <= sampled_weights;
       line_xoff <= xoff;
       line_label <= line_number;
     end
