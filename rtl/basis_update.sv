@@ -21,6 +21,7 @@ module basis_update #(
   logic signed [25:0]               rounding [COMPONENTS][2];
   logic signed [26:0]               total [COMPONENTS][2];
   logic signed [12:0]               residual [2];
+  logic [1:0][4:0]                  lane_rate;
 
   // coefficient copy at the pass start
   always_ff @(posedge clk) begin
@@ -28,6 +29,13 @@ module basis_update #(
       update_coefficient[0] <= coefficients;
       update_coefficient[1] <= coefficients;
     end
+  end
+
+  // Local copies of RATE for each lane. The pass copy is stable from the pass start, and the
+  // copy here takes the long broadcast from the sequencer off the rounding path.
+  always_ff @(posedge clk) begin
+    lane_rate[0] <= rate;
+    lane_rate[1] <= rate;
   end
 
   // basis words held until the residual is known, edges 3 to 6
@@ -55,7 +63,7 @@ module basis_update #(
   always_comb begin
     for (int k = 0; k < COMPONENTS; k++) begin
       for (int lane = 0; lane < 2; lane++) begin
-        rounding[k][lane] = $signed({product[k][lane], 1'b0}) >>> rate;
+        rounding[k][lane] = $signed({product[k][lane], 1'b0}) >>> lane_rate[lane];
         total[k][lane] = 27'($signed(basis_delay[6][k][16*lane +: 16])) + 27'($signed(rounding[k][lane][25:1])) + 27'(rounding[k][lane][0]);
       end
     end

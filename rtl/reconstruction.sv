@@ -26,6 +26,7 @@ module reconstruction #(
   logic signed [24:0] rounding [2];
   logic signed [25:0] difference [2];
   logic signed [12:0] residual [2];
+  logic [1:0][4:0]    lane_shift;
 
   // coefficient copy, edge 6 after the last beat
   always_ff @(posedge clk) begin
@@ -54,16 +55,20 @@ module reconstruction #(
     end
   end
 
+  // Local copies of RECON_SHIFT for each lane, loaded in the cycle after the pass copy, so the
+  // broadcast from the sequencer stays off the rounding path.
   always_ff @(posedge clk) begin
     pixel_pair <= stored_pixels;
     sum <= total;
+    lane_shift[0] <= shift;
+    lane_shift[1] <= shift;
   end
 
   // Rounding and residual, edge 5. Shifting {sum, 0} leaves the rounding bit in bit 0, and a
   // shift past the width leaves only sign bits, which cancel: round(v, s) is exact up to 31.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      rounding[lane] = $signed({sum[lane], 1'b0}) >>> shift;
+      rounding[lane] = $signed({sum[lane], 1'b0}) >>> lane_shift[lane];
       difference[lane] = 26'($signed({1'b0, pixel_pair[12*lane +: 12]})) - 26'($signed(rounding[lane][24:1])) - 26'(rounding[lane][0]);
       if (difference[lane][25:12] == {14{difference[lane][25]}}) begin
         residual[lane] = difference[lane][12:0];
