@@ -11,7 +11,7 @@ FLOW_ORFS := $(FLOW_BUILD)/orfs
 FLOW_RESULTS := $(FLOW_ORFS)/results/ihp-sg13g2/ttp/base
 FLOW_RTL ?= $(sort $(wildcard $(abspath rtl)/*.sv))
 FLOW_SDC ?= $(abspath constraints/func.sdc)
-FLOW_THREADS := 8
+FLOW_THREADS ?= 8
 OPENROAD ?= openroad
 
 export FLOW_HOME PDK_ROOT FLOW_DIR FLOW_BUILD FLOW_SDC FLOW_THREADS

@@ -1,0 +1,28 @@
+# Timing-tool processor: build, test and sign-off entry points
+
+SIGNOFF_CONFIG = signoff/ttp.toml
+SIGNOFF_JOBS ?= 6
+
+include model.mk
+include flow.mk
+include checks.mk
+
+.PHONY: ci function early signoff clean
+
+# Landing checks, as CI runs them
+ci: model-test cases function latency fourstate check-floorplan early
+
+# Testbench on the RTL, with coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Constraints and taps on the placed design
+early: build/flow/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/3_place.odb --out build/signoff/early
+
+# Every stage to GDS from a clean checkout, then the sign-off command and the own scripts
+signoff: final latency fourstate scan-shift check-floorplan
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/*
