@@ -9,7 +9,7 @@ below is a case that failed under the plan as first written, and the plan was
 fixed for every one. R1 to R22 are the findings of that review, and S1 to S4
 came from a second reading of the fixed plan. No requirement was eased.
 
-Tests are named by purpose until the testbench exists. A serious finding gives
+Tests are the runs of the testbench (``tb/ttp_tb.sv``) by their plusargs. A serious finding gives
 wrong results, a hang or a failed sign-off. A lesser one is a missing rule or
 margin.
 
@@ -29,65 +29,68 @@ margin.
      - serious
      - Each line takes its own settings copy at its ``px_sol`` and keeps it
        for both of its passes.
-     - testbench: settings run (every setting changed in mid-line, control
-       reset during an X-ray-off line)
+     - ``+test=settings`` (every setting changed in mid-line, control reset
+       during an X-ray-off line), ``+test=resets`` (control reset around a
+       ``px_sol``)
    * - R2
      - With the stream stopped, clearing ``ENABLE`` never flushed the stored
        line, so idle never rose and every basis access got SLVERR.
      - serious
      - The sequencer watches ``ENABLE`` every cycle between passes and starts
        a flush from its own counter.
-     - testbench: flush run (stream stopped after an X-ray-off line)
+     - ``+test=flush`` (stream stopped after an X-ray-off line)
    * - R3
      - A 300-beat line followed by a ``px_sol`` 8 cycles later started a
        second pass over the running one.
      - serious
      - A pass always runs 512 addresses, and a ``px_sol`` starts one only
        when none runs and 520 cycles have passed since the last start.
-     - testbench: framing run (next ``px_sol`` at 308 and 520 cycles)
+     - ``+test=framing`` (next ``px_sol`` at 308 and 520 cycles)
    * - R4
      - A ``px_sol`` 0 to 7 cycles after an X-ray-off line used the old
        coefficient for words 0 to 2 of every basis.
      - serious
      - The 520-cycle rule of R3 refuses such a ``px_sol``.
-     - testbench: framing run (gaps 0 to 7 after an X-ray-off line)
+     - ``+test=framing`` (gaps 0 to 7 after an X-ray-off line)
    * - R5
      - ``round(-1, 31)`` through an adder one bit wider than the value gave
        -1, walking the basis down one LSB per X-ray-off line.
      - serious
      - ``round(v, s) = floor(v / 2^s + 1/2)`` for every s from 0 to 31, with
        wide shifts decoded to 0.
-     - reference model and testbench: rounding run (shifts 0, 1, W-1, W,
-       W+1, 31 at extreme inputs, ``RATE`` 31 run)
+     - model unit tests (shifts 0, 1, W-1, W, W+1, 31 at extreme inputs),
+       ``+test=vectors +case=rounding``, ``+test=settings`` (``RATE`` 31)
    * - R6
      - A reset asserted asynchronously close to a ``ctrl_clk`` edge could
        hang a basis read or give a line a mix of settings bits.
      - serious
      - Two-flop synchronizer per reset, synchronous reset from it. Basis
        address and data have no reset and are held while requested.
-     - testbench: reset run (each reset in every cycle of a basis access and
-       of a settings copy)
+     - ``+test=resets`` (each reset in each cycle of a basis read and write,
+       control reset around a ``px_sol``)
    * - R7
      - The update array, behind its own gate, missed the coefficient load on
        passes whose stored line was X-ray on.
      - serious
      - The update array has its own coefficient copy, loaded at the start of
        the pass that uses it.
-     - testbench: update-timing run (on, off, on, off, off)
+     - ``+test=settings`` (on, off, on, off, off)
    * - R8
      - Port B data from a flop beside the SRAM missed the 1.03 ns input hold
        by about 0.3 ns at slow, despite the early SRAM clock.
      - serious
      - SRAM clock advance of 0.5 to 0.9 ns, and hold repair on every SRAM
        input at both corners.
-     - sign-off: hold at slow and fast, recorded per corner in runs/
+     - sign-off hold at slow and fast (``slack``), recorded per corner in
+       runs/
    * - R9
      - The edge divider could not finish in the 8-cycle gap, so back-to-back
        lines got wrong edges and the flush reported idle early.
      - serious
      - The divider copies its operands when the search ends and runs into
        the next pass. The drain includes it.
-     - testbench: full-rate run (peaks at m = 1021 and 1022, then flush)
+     - ``+test=flush`` (peaks at m = 1021, 1022 and 1023 back to back, then
+       flush)
    * - R10
      - Two 50 um channels in the middle row could not carry about 285
        crossing signals.
@@ -107,51 +110,53 @@ margin.
      - lesser
      - The point of measurement is stated, 6 edges from edge L and 7
        cycles from the pins.
-     - latency run
+     - ``make latency``
    * - R13
      - The residual stage between edges 3 and 4 is the likeliest setup miss.
      - lesser
      - A register may be added there, moving the last write to S + 519.
-     - sign-off: setup at slow, first placement
+     - first placement (run r02), sign-off setup at slow
    * - R14
      - A core reset could cut a result group short, and the receiver would
        join its words to the next group.
      - lesser
      - Stated in the interface, and the receiver is reset with the core.
-     - testbench: reset run (core reset in each cycle of a group)
+     - ``+test=resets`` (core reset in each cycle of a group)
    * - R15
      - At the full rate each group carried the next line's flag, line number
        and coefficients.
      - serious
      - A group record is copied into the divider stage with the fit's
        operands.
-     - testbench: full-rate run (20 lines, alternating flags, at 520, 521
-       and 600 cycles)
+     - ``+test=settings`` (20 lines, alternating flags, at 520, 521 and 600
+       cycles), ``+test=vectors +case=sustained``
    * - R16
      - The plan did not say that line n+1 is reconstructed with the basis
        updated from line n.
      - serious
      - The rule is stated in the specification and the model, from pass
        n+2 on.
-     - testbench: update-timing run (off, on, on at ``RATE`` 0 and 8)
+     - ``+test=settings`` (off, on, on at ``RATE`` 0 and 8),
+       ``+test=vectors +case=sustained``
    * - R17
      - A flush started in the idle gap used the previous line's
        coefficients.
      - serious
      - The flush keeps the 520-cycle spacing.
-     - testbench: flush run (``ENABLE`` cleared in each cycle from beat 505
-       to the last idle cycle)
+     - ``+test=flush`` (``ENABLE`` cleared in each cycle from beat 503 to the
+       last idle cycle)
    * - R18
      - Idle never rose when the flush's group was dropped by a full FIFO.
      - serious
      - Idle rises once the group is written or dropped and counted.
-     - testbench: result-overflow run
+     - ``+test=backpressure`` (four groups held, flush group dropped, IDLE
+       rises)
    * - R19
      - A basis read with ``ENABLE`` set and the stream paused got SLVERR.
      - serious
      - Port B serves an access whenever no pass or drain runs.
-     - testbench: basis-access run (pause, access, resume, access in a
-       ``px_sol`` cycle)
+     - ``+test=registers`` (basis access around lines with ``ENABLE`` set,
+       ``px_sol`` moved a cycle at a time across a request)
    * - R20
      - The west channel narrows with the cell area.
      - lesser
@@ -167,30 +172,31 @@ margin.
      - The plan contradicted itself on how a reset asserts.
      - lesser
      - Both resets assert and release on their own clock's edges.
-     - testbench: reset run
+     - ``+test=resets``
    * - S1
      - With asynchronous clears, reset-driven changes at SRAM inputs,
        clock-gate enables and the other domain were untimed.
      - serious
      - Synchronous resets from the synchronizers, so every such change is a
        timed path.
-     - sign-off: timing in every mode with no unconstrained endpoint,
-       testbench: reset run
+     - ``signoff --early`` (no unconstrained endpoint) and sign-off timing,
+       ``+test=resets``
    * - S2
      - A refused early ``px_sol`` discarded the good stored line, and its
        beats could be taken as a 513th beat.
      - serious
      - A refused ``px_sol`` and its beats leave the stored line unchanged.
-     - testbench: framing run (``px_sol`` right after beat 511 of a good
-       line)
+     - ``+test=framing`` (early ``px_sol`` after an X-ray-off line, the
+       stored line stays)
    * - S3
      - ``ENABLE`` cleared in mid-line had two contradictory outcomes.
      - serious
      - ``ENABLE`` decides only at ``px_sol``. An accepted line is received
        whole and then flushed.
-     - testbench: flush run (``ENABLE`` cleared in each cycle of a line)
+     - ``+test=flush``, ``+test=framing`` (``ENABLE`` cleared before a
+       ``px_sol``)
    * - S4
      - The line number was undefined when lines are dropped.
      - lesser
      - Modulo-256 count of every ``px_sol`` seen while ``ENABLE`` is set.
-     - testbench: framing run (line numbers across dropped lines)
+     - ``+test=framing`` (line numbers across dropped lines and a wrap)
