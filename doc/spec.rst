@@ -590,9 +590,14 @@ The widths in step 2 are those of the three-component row. The channel
 therefore narrows as the cell area shrinks. A narrower core is
 acceptable only while step 3 still holds.
 
-First synthesis: not yet run. The cell area, the core size, the crossing
-count N and the channel width are entered here from that run's record in
-runs/.
+At the first synthesis (run r01) the cells took 514,887 um2 once the
+synthesis buffers were removed, which gives a core of 2.449 mm2, 1851.36 um
+wide and 1323.00 um tall (350 rows), and a die of 1870.56 x 1338.12 um. The
+channel is 1851.36 - 1558.77 = 292.6 um, or 292.3 um once the keep-outs
+around the SRAMs are taken off. The trial global route (run r02) counted 234
+nets across the middle row, which need about 80 um at 70% use. Most of them
+took the 20 um gaps between the SRAMs and TopMetal1 above them rather than the
+channel, so the channel carries its share with room to spare.
 
 
 Power grid
@@ -728,10 +733,10 @@ Other budgets:
      - see runs/
    * - starting utilization
      - 46%
-     - see runs/
+     - 46.0% at the floorplan (run r01)
    * - size
      - about 32,000 cells placed, ceiling 64,000
-     - see runs/
+     - 37,393 synthesized without buffers, 45,192 placed (runs r01, r02)
 
 
 Sizing
@@ -749,50 +754,15 @@ four words. Cell counts and areas are recorded in runs/.
 Reference model
 ===============
 
-``model/ttp_model.py`` is the bit-exact reference for the function. It works
-line by line, not cycle by cycle. It takes the basis, the lines, each line's
-gap, X-ray-off flag and settings, and produces the result groups in order and
-the final basis. It applies the number formats, the per-line settings, the
-update timing and the flush exactly as written here, so any change to those
-rules is made in both places together. Framing, acceptance, resets and
-register access are checked by the testbench against the interface
-specification, not by the model.
-
-The model's generator writes each test case as a folder
-``tests/cases/CASE/`` of plain hex files for ``$readmemh``, one word per line
-and no address marks.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - File
-     - Contents
-   * - ``params.hex``
-     - word 0 the number of lines L, word 1 the number of expected groups G,
-       word 2 ``COMPONENTS``
-   * - ``basis_init.hex``
-     - ``COMPONENTS`` x 512 words of 8 digits, index k * 512 + j, as basis k
-       word j reads
-   * - ``lines.hex``
-     - L x 512 words of 6 digits, index n * 512 + j, the ``px_data`` of beat
-       j of line n
-   * - ``control.hex``
-     - L words of 8 digits. Bits [31:16] are the idle cycles after the line's
-       last beat before the next ``px_sol`` (at least 8, and 8 gives a
-       520-cycle period). Bit [0] is ``px_xoff``.
-   * - ``shifts.hex``, ``weights.hex``
-     - L words each, the ``SHIFTS`` and ``WEIGHTS`` values in force at line
-       n's ``px_sol``
-   * - ``expected.hex``
-     - G x 4 words, the result stream in order
-   * - ``basis_final.hex``
-     - ``COMPONENTS`` x 512 words, the basis after the run
-
-The testbench runs a case as follows. It resets both domains, writes the basis
-with ``ENABLE`` clear, writes line 0's ``SHIFTS`` and ``WEIGHTS`` and sets
-``ENABLE``. It then sends the L lines with their gaps, writing line n+1's
-settings during line n. Finally it clears ``ENABLE`` (the stored line is
-flushed), waits for ``STATUS.IDLE``, reads the basis back and compares the
-result stream and the basis with the case. Every line in a case is accepted,
-so G equals L.
+``model/ttp_model.py`` is the bit-exact reference for the function. It has
+two levels. ``run_lines`` works line by line, taking the basis, the lines and
+each line's X-ray-off flag and settings, and produces the result groups and
+the final basis. ``TtpModel`` works on timed events (lines, short and long
+lines, stray beats, ``ENABLE`` changes, settings writes, basis accesses,
+stalls of the result stream and control resets) and adds the framing rules,
+the 520-cycle spacing, the flush, the whole-group FIFO drop, the counters,
+the sticky bits, the line numbers and IDLE. The generator of the vector cases
+runs every case through both levels and stops if they disagree. The model
+leaves out the core reset, the cycle-level handshake of basis accesses and
+the exact cycle in which a group enters the FIFO, which the testbench checks
+within bounds against the interface specification.
