@@ -18,7 +18,7 @@ export FLOW_HOME PDK_ROOT FLOW_DIR FLOW_BUILD FLOW_SDC FLOW_THREADS
 
 FLOW_LOAD := $(FLOW_DIR)/load.tcl
 
-.PHONY: place-image synth floorplan place groute ci-flow check-floorplan flow-clean flow-always
+.PHONY: place-image route-image synth floorplan place groute cts route eco final ci-flow check-floorplan flow-clean flow-always
 
 $(FLOW_OUT):
 	mkdir -p $@
@@ -70,10 +70,35 @@ $(eval $(call flow_stage,3_2_resize.odb,resize.tcl,3_1_global_place.odb))
 $(eval $(call flow_stage,3_place.odb,detail_place.tcl,3_2_resize.odb))
 $(eval $(call flow_stage,3_4_trial_route.odb,trial_route.tcl,3_place.odb))
 
+# Clock trees, routing and the final database
+FLOW_REPORT := $(FLOW_DIR)/report.tcl
+$(eval $(call flow_stage,4_cts.odb,cts.tcl,3_place.odb,$(FLOW_REPORT)))
+$(eval $(call flow_stage,5_1_grt.odb,global_route.tcl,4_cts.odb,$(FLOW_REPORT)))
+$(eval $(call flow_stage,5_2_route.odb,detail_route.tcl,5_1_grt.odb,$(FLOW_REPORT)))
+$(eval $(call flow_stage,5_3_eco.odb,eco.tcl,5_2_route.odb,$(FLOW_REPORT)))
+$(eval $(call flow_stage,final.odb,finish.tcl,5_3_eco.odb,$(FLOW_REPORT)))
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts
+FLOW_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach sram,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(FLOW_DIR)/stream_gds.py
+	/usr/bin/time -f "stage final.gds: %e s, %M kB" klayout -zz -r $(FLOW_DIR)/stream_gds.py \
+	  -rd flow_home=$(FLOW_HOME) -rd def_file=$(FLOW_OUT)/final.def -rd lefs="$(FLOW_LEFS)" \
+	  -rd gds_files="$(FLOW_GDS)" -rd gds=$@ > $(FLOW_BUILD)/final_gds.log 2>&1 \
+	  || { tail -30 $(FLOW_BUILD)/final_gds.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/final_gds.log
+
 synth: $(FLOW_OUT)/1_synth.odb $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_4_pdn.odb
 place: $(FLOW_OUT)/3_place.odb
 groute: $(FLOW_OUT)/3_4_trial_route.odb
+cts: $(FLOW_OUT)/4_cts.odb
+route: $(FLOW_OUT)/5_2_route.odb
+eco: $(FLOW_OUT)/5_3_eco.odb
+final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 
 # Layout picture of the placed design
 FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -85,6 +110,13 @@ $(FLOW_OUT)/3_place.png: $(FLOW_OUT)/3_place.odb $(FLOW_DIR)/layout_image.py
 
 place-image: $(FLOW_OUT)/3_place.png
 
+# Layout picture of the routed design
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def $(FLOW_DIR)/layout_image.py
+	klayout -zz -r $(FLOW_DIR)/layout_image.py -rd flow_home=$(FLOW_HOME) -rd def_file=$(FLOW_OUT)/final.def \
+	  -rd png=$@ -rd width=1600 -rd lefs="$(FLOW_LEFS)" > $(FLOW_OUT)/final_png.log 2>&1
+
+route-image: $(FLOW_OUT)/final.png
+
 # CI runs the flow through global placement and scan stitching, which stops on an
 # unconstrained endpoint or a constraint that names nothing.
 ci-flow: $(FLOW_OUT)/3_1_global_place.odb
@@ -94,4 +126,4 @@ check-floorplan: $(FLOW_OUT)/3_place.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-clean:
-	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.stamp $(FLOW_OUT)/*.log $(FLOW_ORFS)
+	rm -rf $(FLOW_OUT)/*.odb $(FLOW_OUT)/*.stamp $(FLOW_OUT)/*.log $(FLOW_OUT)/final.* $(FLOW_ORFS)

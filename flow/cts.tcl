@@ -1,0 +1,186 @@
+# Clock trees, SRAM clock advance, inter-clock balance and timing repair
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+load_stage 3_place.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SRAM clock pins off the tree
+# The tree builder would balance the SRAMs with the flops. They are hung on the
+# tree afterwards at a point that clocks them early.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin {A_CLK B_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend sram_clocks $inst $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [dict size $sram_clocks] SRAMs taken off the tree"
+
+# Both trees. IHP's fanout limit of 8 holds on clock nets too.
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_arrivals "tree"
+
+# ctrl_clk balanced to core_clk
+# ctrl_clk has far fewer registers, so its tree is shorter. Paths cross between the
+# clocks, so buffers at its root bring its mean latency up to core_clk's.
+set ctrl_net [[$block findBTerm ctrl_clk] getNet]
+set root [lindex [$ctrl_net getITerms] 0]
+lassign [[$root getInst] getLocation] root_x root_y
+for {set step 0} {$step < 24} {incr step} {
+  set gap [expr {[mean_clock_arrival core_clk slow] - [mean_clock_arrival ctrl_clk slow]}]
+  if {$gap < 0.08} {
+    break
+  }
+  insert_buffer -net [get_nets [$ctrl_net getName]] -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
+    -buffer_name ctrl_clk_delay_$step -net_name ctrl_clk_delayed_$step
+  estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers on ctrl_clk, core_clk leads by %.3f ns" $step $gap]
+
+# Buffers of the ungated core_clk tree, by output pin
+set tree_outputs {}
+set queue [list [[$block findBTerm core_clk] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # The tree builder's dummy loads drive nothing
+    set output [$inst findITerm X]
+    if {[$output getNet] ne "NULL"} {
+      lappend tree_outputs $output
+      lappend queue [$output getNet]
+    }
+  }
+}
+
+proc slow_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# SRAM clock advance
+# Each SRAM gets its own buffer beside its clock pins, fed from the tree point whose
+# arrival lands it about 0.7 ns ahead of the flops' mean. The guess allows 0.15 ns
+# for the buffer and 0.1 ns per mm of wire.
+set advance 0.7
+set flops_mean [mean_clock_arrival core_clk slow]
+set candidates {}
+foreach output $tree_outputs {
+  lassign [[$output getInst] getLocation] x y
+  lappend candidates [list $output [slow_arrival [sta_pin $output]] $x $y]
+}
+set buffer_master [$db findMaster sg13g2_buf_8]
+set index 0
+dict for {sram iterms} $sram_clocks {
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate output arrival x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    set guess [expr {$arrival + 0.15 + 1e-4 * $distance}]
+    set score [expr {abs($guess - ($flops_mean - $advance)) + 5e-5 * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $output]
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  $buffer setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 12.0]}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $best 1] getNet]
+  [$buffer findITerm X] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# The advance at each SRAM, which must lie in 0.5 to 0.9 ns at the slow corner
+set flops_mean [mean_clock_arrival core_clk slow]
+set fast_mean [mean_clock_arrival core_clk fast]
+dict for {sram iterms} $sram_clocks {
+  foreach iterm $iterms {
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise]
+    set slow [expr {$flops_mean - [sta::time_sta_ui [dict get $arrivals core_clk slow]]}]
+    set fast [expr {$fast_mean - [sta::time_sta_ui [dict get $arrivals core_clk fast]]}]
+    puts [format "cts: %s/%s ahead by %.3f ns slow, %.3f ns fast" [$sram getName] \
+      [[$iterm getMTerm] getName] $slow $fast]
+    if {$slow < 0.5 || $slow > 0.9} {
+      error "cts: SRAM clock advance outside 0.5 to 0.9 ns"
+    }
+  }
+}
+
+# Port budgets from the built trees
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_arrivals "balanced"
+report_stage "cts before repair"
+
+# Setup, then hold at both corners. Hold covers every SRAM input and, with
+# scan_en free, the shift paths. The setup margin covers the global route's
+# pessimism, so that repair there stays short.
+repair_design
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
+
+# Setup repair can string dozens of unit buffers on a side path, which then
+# fails itself. Every rebuffer that feeds or is fed by another one goes again.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set driver [driver_of [[$inst findITerm A] getNet]]
+  if {$driver ne "NULL" && [string match rebuffer* [$driver getName]]} {
+    lappend chained [$inst getName] [$driver getName]
+  }
+}
+set chained [lsort -unique $chained]
+puts "cts: [llength $chained] chained rebuffers removed"
+# remove_buffers with no names strips every buffer, the clock trees too.
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100 -sequence unbuffer,sizeup,swap,clone
+}
+
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_arrivals "cts"
+report_stage "cts"
+save_stage 4_cts.odb

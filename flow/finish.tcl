@@ -1,0 +1,41 @@
+# Fill, final database, DEF and netlist, and timing on extracted wires
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/report.tcl
+set ::clock_tree_built 1
+load_stage 5_3_eco.odb
+
+# The routing keep-outs over the SRAMs have served their purpose
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal4"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
+# The platform's fill list holds decap cells, which break M1.b beside routed wires.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
+check_antennas -report_file $build/final_antennas.rpt
+if {![design_is_routed]} {
+  error "finish: the design has unrouted nets"
+}
+
+save_stage final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Extraction drops the router's patches, so it comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+read_constraints
+
+report_stage "final"
+report_clock_arrivals "final"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -scenes slow \
+  -fields {slew cap fanout} -digits 3 > $build/final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -scenes fast \
+  -digits 3 > $build/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/final_electrical.rpt
