@@ -6,10 +6,14 @@ patience = 3
 
 related_clocks = [["core_clk", "ctrl_clk"]]
 
+# The flow's outputs; -D flow=FOLDER judges a saved copy of them
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # Modes
 [[mode]]
@@ -41,11 +45,18 @@ from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "each reset pin is sampled by a two-flop synchronizer on its own clock, which resets its domain synchronously"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ctrl_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives every flop's reset from the pins as a timed input of each clock"
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "registers and basis words are 32 bits wide and word-aligned, so the byte offset in the two low address bits is ignored, as the interface specification states"
+
+# Synthesis merges the FIFO's stored copies of bits that the result words repeat (the sign
+# extension of the peak and the coefficients, the zero bits of word 0), so these registers
+# have no one-to-one partner in the netlist. The random runs move every word through them.
+[[retimed]]
+registers = ["u_result_fifo.slot*", "u_result_fifo.queued*", "u_result_fifo.res_tdata*"]
+reason = "synthesis merges the result FIFO's registers that hold repeated or constant bits of the result words"
 
 # Power
 [power]
