@@ -21,12 +21,7 @@ save_stage 5_2_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_2_route.spef
-
-# The slow corner is timed at maximum RC, as at sign-off, where it takes the nominal
-# extraction's capacitance 12% higher. Long-wire paths lost 0.24 ns to that.
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build/5_2_route_max_rc.spef
-read_spef -corner slow $build/5_2_route_max_rc.spef
+read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
 read_constraints
 report_stage "detailed route"

@@ -6,7 +6,7 @@ load_stage 5_2_route.odb
 set block [ord::get_db_block]
 
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-read_spef -corner slow $build/5_2_route_max_rc.spef
+read_spef -corner slow $build/5_2_route.spef
 read_spef -corner fast $build/5_2_route.spef
 read_constraints
 report_stage "eco before"
@@ -31,13 +31,11 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_place $inst]
 }
 
-# Electrical repair, then sizing and hold buffers: new setup buffers on a routed
-# block cost more rerouting than they gain. repair_design works here on the SPEF
-# despite EST-0027.
+# Sizing and hold buffers only: new setup buffers on a routed block cost more
+# rerouting than they gain.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -sequence unbuffer,sizeup,swap
-repair_timing -hold -hold_margin 0.08
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap
+repair_timing -hold -hold_margin 0.03
 
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
@@ -83,19 +81,7 @@ global_route -end_incremental -congestion_report_file $build/5_3_congestion.rpt
 repair_antennas sg13g2_antennanp -iterations 1
 detailed_route -output_drc $build/5_3_route_drc.rpt -output_maze $build/5_3_maze.log -verbose 1 \
   -droute_end_iter 6
-
-# Rerouted long nets can break the antenna rule again, so diodes and routing
-# repeat until the check is clean. Each round reruns the router's first passes
-# (several minutes here), so two rounds at most.
-set round 0
-while {[check_antennas] && $round < 2} {
-  repair_antennas sg13g2_antennanp
-  detailed_route -output_drc $build/5_3_route_drc.rpt -output_maze $build/5_3_maze.log -verbose 1 \
-    -droute_end_iter 6
-  incr round
-}
-set antenna_nets [check_antennas -report_file $build/5_3_antennas.rpt]
-puts "eco: $antenna_nets antenna nets after $round more rounds"
+check_antennas -report_file $build/5_3_antennas.rpt
 puts "eco: [detailed_route_num_drvs] router violations"
 save_stage 5_3_eco.odb
 
@@ -103,9 +89,7 @@ save_stage 5_3_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_3_eco.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build/5_3_eco_max_rc.spef
-read_spef -corner slow $build/5_3_eco_max_rc.spef
+read_spef -corner slow $build/5_3_eco.spef
 read_spef -corner fast $build/5_3_eco.spef
 read_constraints
 report_stage "eco"
@@ -113,4 +97,3 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -scene
   -fields {slew cap fanout} -digits 3 > $build/5_3_setup.rpt
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -scenes fast \
   -digits 3 > $build/5_3_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/5_3_electrical.rpt

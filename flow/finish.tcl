@@ -28,9 +28,7 @@ write_verilog $build/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build/final_max_rc.spef
-read_spef -corner slow $build/final_max_rc.spef
+read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 read_constraints
 

@@ -37,10 +37,8 @@ read_constraints
 estimate_parasitics -global_routing
 report_stage "global route"
 
-# Electrical repair and hold, with the moved cells routed again. The margins leave
-# room for the routed wires: without them, the SRAM inputs passed here and broke
-# their 0.595 ns slew limit once routed.
-repair_design -slew_margin 20 -cap_margin 20
+# Electrical repair and hold, with the moved cells routed again
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair.rpt

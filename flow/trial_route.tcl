@@ -80,12 +80,12 @@ set middle_top [lindex $middle 0 3]
 
 # North-south traffic across the middle row, cut at the spectrum SRAMs' mid-height
 set found [crossings 1 [ord::microns_to_dbu [expr {([lindex $middle 0 2] + $middle_top) / 2}]]]
-set vertical {Metal2 0.48 Metal4 0.48 TopMetal1 3.28}
+set vertical {Metal2 0.48 Metal4 0.48 TopMetal1 2.28}
 report_use "west channel" $found $west_edge [lindex $middle 0 0] $vertical
 for {set gap 1} {$gap < [llength $middle]} {incr gap} {
   report_use "middle gap $gap" $found [lindex $middle [expr {$gap - 1}] 1] [lindex $middle $gap 0] $vertical
 }
-report_use "over SRAMs" $found [lindex $middle 0 0] $east_edge {TopMetal1 3.28}
+report_use "over SRAMs" $found [lindex $middle 0 0] $east_edge {TopMetal1 2.28}
 
 # East-west traffic in the central band, cut through the block's middle
 set found [crossings 0 [ord::microns_to_dbu [expr {($west_edge + $east_edge) / 2}]]]
