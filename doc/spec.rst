@@ -517,6 +517,10 @@ south edge. Its size is set from the first synthesis for a starting
 utilization of 46%, counted as standard-cell area plus SRAM area over core
 area. The outline is frozen at RTL freeze.
 
+The RTL was frozen at commit fcf8f77 (``COMPONENTS`` = 3), and with it the
+outline: a die of 1870.56 x 1338.12 um (2.503 mm2) around a core of
+1851.36 x 1323.00 um (2.449 mm2).
+
 ::
 
     north

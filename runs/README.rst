@@ -45,3 +45,21 @@ before the clock tree. Each row has a record beside this file.
      - not run
      - not run
      - 49.2%
+   * - r03
+     - fb00a8b
+     - GDS, full sign-off
+     - +0.208 flow (nominal RC), -0.031 sign-off (max RC)
+     - 0 flow, -0.034 sign-off
+     - +0.006 slow, +0.013 fast (flow); met at sign-off
+     - 0 at global route
+     - 626 router markers; DRC back-end markers over basis SRAM 2
+     - 1,249,086 um2, 51%
+   * - r04
+     - d43f6b0
+     - detailed route (ECO stopped on DRT-1231)
+     - -2.260 (max RC)
+     - -93.8
+     - +0.036 slow, -0.174 fast
+     - 0
+     - 0 router markers
+     - 1,253,013 um2, 51%
