@@ -68,5 +68,5 @@ The project needs, on the machine:
 - Setup at the slow corner: the flow repairs against nominal RC while sign-off times the slow corner at maximum RC (1.12 times the capacitance). r04 added the maximum-RC view to the flow; it is not in the current flow.
 - Slew and load at SRAM pins, and two antenna nets: repair on the extracted database in the ECO stage.
 - DRC's extra rules on r03 had not finished when the run was stopped, so DRC figures are from the main and partial extra rules.
-- Hand-off views (`make views`) were written as a target but not yet built from a routed database.
+- Hand-off views: `flow/views.tcl` (the `make views` target) wrote the Liberty and SPEF for each corner, the abstract LEF, the netlist and the SDC from run r03's database in separate sessions a corner. The three SPEF files come from the kit's one nominal extraction rule set. They are views of a block that is not signed off.
 - Two mutants survive the testbench and cannot be seen at the ports: an SRAM memory enable stuck at 1 while neither read nor write is asserted, and an inverted load of the reconstruction coefficient copy, which then loads one edge later but still well before its first use. The latency run (`make latency`) sees the second.
