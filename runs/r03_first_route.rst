@@ -82,4 +82,14 @@ What failed at sign-off
   matched nothing because shift mode is not searched, and synthesis merges the
   result FIFO's registers that hold repeated bits of the result words.
 
+* ``drc``: 195 back-end markers, all from the same routing over basis SRAM 2
+  (TM1.b 167, M5.b 21, TM1.a 4, TV1.a 3). The front-end and well rules and
+  five of the six groups of extra rules found nothing.
+
+The run was stopped after 81 minutes, when the sixth group of extra rules
+had run for 77 minutes without finishing. Every other check had reported, so
+that group is unchecked and the run printed no verdict line. Power was
+33.8 mW on the workload run and the static drop 0.05% (0.58 mV on VDD) with
+the block fed over its TopMetal1 pins.
+
 The next run (r04) takes each of these to its cause in the flow.

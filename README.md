@@ -24,7 +24,7 @@ The picture is the routed design of run r03 (flow commit fb00a8b, RTL fcf8f77): 
 | Four-state reset | no control output unknown after reset | pass on the synthesized netlist | `make fourstate` |
 | Size | about 32,000 cells, ceiling 64,000 | 37,393 synthesized (without ABC buffers), 46,310 after the clock tree and hold repair | r01, r03 |
 | Static IR drop | at most 3% per rail | 0.05% (0.58 mV on VDD), fed over the block's TopMetal1 pins, 33.8 mW | r03 sign-off `ir`, `power` |
-| Routing, DRC, LVS | clean | 626 router markers, DRC back-end markers and 4 LVS shorts, all over basis SRAM 2 (**missed**) | r03, `signoff/pending` |
+| Routing, DRC, LVS | clean | 626 router markers, 195 DRC back-end markers and 4 LVS shorts, all over basis SRAM 2 (**missed**); front-end and well rules clean, one extra-rule group unfinished | r03, `signoff/pending` |
 | Electrical, antennas | within Liberty limits and ratios | slew and load at 15 SRAM pins, 2 antenna nets (**missed**) | r03 sign-off |
 
 The IR figure assumes that the chip's grid feeds every TopMetal1 strap of the block; the chip's own share of the 3% is the integrator's (see the integration notes).
@@ -67,6 +67,6 @@ The project needs, on the machine:
 - Routing over basis SRAM 2: the flow's TopMetal1 tracks are at 2.28 um, under the layer's 3.28 um pitch, so global routing sends south-band nets over the SRAM where the detailed router can't fit them. With the real pitch (run r04) routing was clean but those nets detoured through the west channel and setup missed by 2.26 ns. The next runs are in `runs/r04_real_topmetal_pitch.rst`.
 - Setup at the slow corner: the flow repairs against nominal RC while sign-off times the slow corner at maximum RC (1.12 times the capacitance). r04 added the maximum-RC view to the flow; it is not in the current flow.
 - Slew and load at SRAM pins, and two antenna nets: repair on the extracted database in the ECO stage.
-- DRC's extra rules on r03 had not finished when the run was stopped, so DRC figures are from the main and partial extra rules.
+- The r03 sign-off run was stopped after 81 minutes because one of the six groups of the DRC deck's extra rules had not finished after 77 minutes. Every other check had reported, so that group is unchecked and the run printed no verdict line.
 - Hand-off views: `flow/views.tcl` (the `make views` target) wrote the Liberty and SPEF for each corner, the abstract LEF, the netlist and the SDC from run r03's database in separate sessions a corner. The three SPEF files come from the kit's one nominal extraction rule set. They are views of a block that is not signed off.
 - Two mutants survive the testbench and cannot be seen at the ports: an SRAM memory enable stuck at 1 while neither read nor write is asserted, and an inverted load of the reconstruction coefficient copy, which then loads one edge later but still well before its first use. The latency run (`make latency`) sees the second.
