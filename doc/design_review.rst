@@ -366,3 +366,89 @@ sizing sections was recomputed and found right.
      - The figure is measured from the floorplan database in the stage; why
        it matches r01 exactly was not traced.
      - none
+
+Review of release 1.0
+=====================
+
+Release 1.0 was read again from its hand-off views, as an integrator would
+receive them. V1 to V7 are the findings. The layout, constraints and closure
+stood; V1, V2, V5 and V6 are serious because an integrator would refuse the
+views. Release 1.0.1 corrects the views, their scripts and their documents,
+and leaves the layout and the RTL as they were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The abstract LEF had one obstruction on each layer from Metal1 to
+       TopMetal1 over the whole block, covering the 194 Metal2 signal pins,
+       the Metal3 above them and the TopMetal1 supply straps. A chip router
+       would see every wire to a pin as a short.
+     - serious
+     - ``scripts/abstract_lef.py`` adds to each signal pin the metal of its
+       own net that touches it, and cuts every obstruction back by the
+       layer's minimum spacing around each pin and strap, with room for a
+       via pad on the layer above each signal pin.
+     - ``make views-check`` (every shape of ``final.gds`` under an
+       obstruction or a pin, no obstruction within spacing of a pin, via
+       room) and ``make chip-trial`` (routed at chip level, fails on the
+       1.0 LEF); faults ``lef_pin_metal_dropped`` and
+       ``one_obstruction_lef``
+   * - V2
+     - The slow and fast SPEF carried their scale as ``*C_UNIT 1.12 PF``
+       and ``0.88 PF``, which the SPEF standard does not allow.
+     - serious
+     - Capacitances are scaled in the file and written under
+       ``*C_UNIT 1 PF``.
+     - ``make views-check`` (unit, every capacitance against the typical
+       file, sign-off's setup slack at slow and hold slack at fast from the
+       netlist and the SPEF); fault ``spef_unit_multiplier``
+   * - V3
+     - The Liberty models listed ``VDD`` and ``VSS`` as input pins.
+     - lesser
+     - ``pg_pin`` entries with a ``voltage_map`` at the corner's voltage,
+       and the related power and ground pin on every signal pin.
+     - ``make views-check`` (supply pins, read by OpenSTA and Yosys with no
+       warning); fault ``liberty_plain_supplies``
+   * - V4
+     - The clock pins were ``USE SIGNAL`` in the LEF.
+     - lesser
+     - ``core_clk`` and ``ctrl_clk`` are ``USE CLOCK``.
+     - ``make views-check`` (pin use), ``make chip-trial``
+   * - V5
+     - The functional netlist carried 318,574 fill cells.
+     - serious
+     - ``ttp.v`` leaves out every CLASS CORE SPACER cell. ``ttp_pg.v``
+       keeps every placed instance for LVS.
+     - ``make views-check`` (instance counts of both netlists, read back by
+       OpenSTA and Yosys)
+   * - V6
+     - The integration notes gave run r03's figures and said they would be
+       taken again on the released database.
+     - serious
+     - Every figure of the notes taken from the 1.0.1 build, each with its
+       run or command.
+     - the integration notes, against ``make views-check``,
+       ``make chip-trial``, ``make clock-report`` and ``make ir-feeds``
+   * - V7
+     - A surviving mutant (the inverted load of the reconstruction
+       coefficient copy, which loads one edge later) had no better test.
+     - lesser
+     - A probe bound into the reconstruction checks the 7-cycle
+       coefficient latency of every line in the testbench's runs. The
+       design's own bench may not reach inside the design, so the probe
+       runs as an extra bench of sign-off, on the RTL. The mutant run still
+       does not see it: sign-off simulates each mutant on one flattened
+       netlist whose nets are renumbered, so the probe binds to nothing
+       there, and the late load never reaches the pins because the copy is
+       first read five cycles after it loads. Sign-off's proof of the
+       mutant stopped undecided at 8 frames.
+     - sign-off ``coverage`` (extra bench, 411 lines checked over the twelve
+       runs), ``make latency``; the late-load patch fails all twelve runs
+       of the extra bench

@@ -106,6 +106,20 @@ switch $step {
     read_verilog $views/ttp.v
     link_design ttp
     puts "figure instances [llength [get_cells *]]"
+
+    # Antenna diodes, and the inputs that have one on their net
+    set diodes [get_cells -quiet * -filter "ref_name == sg13g2_antennanp"]
+    set protected 0
+    foreach port [all_inputs] {
+      foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_antennanp"} {
+          incr protected
+          break
+        }
+      }
+    }
+    puts "figure diodes [llength $diodes]"
+    puts "figure inputs_with_diode $protected"
     puts "figure ports [llength [get_ports *]]"
     if {$::env(CHECK_SPEF) ne ""} {
       read_spef $::env(CHECK_SPEF)
@@ -144,6 +158,11 @@ switch $step {
     }
     read_sdc $::env(CHECK_SDC)
     puts "figure clocks [llength [all_clocks]]"
+    foreach {figure delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -path_delay $delay] 0]
+      puts [format "figure %s_slack %.6f" $figure [get_property $path slack]]
+      report_checks -path_delay $delay -format full_clock_expanded -digits 4
+    }
   }
 
   lef {

@@ -126,6 +126,47 @@ command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL  tracks"
 needs = ["build/flow/3_place.odb", "build/flow/2_1_floorplan.odb"]
 
+# The abstract LEF's pins without their own metal, so the wire that leaves each pin lies
+# in its corridor, uncovered
+[[fault]]
+name = "lef_pin_metal_dropped"
+build = "python3 tests/faults/damage_views.py build/flow/views/ttp.lef --strip-pin-metal"
+command = "python3 scripts/check_views.py --views build/flow/views --build build/flow --only lef"
+says = "FAIL lef covers final.gds on Metal2"
+needs = ["build/flow/views/ttp.lef", "build/flow/final.gds", "build/flow/final.def"]
+
+# The slow SPEF with its scale as a *C_UNIT multiplier over nominal values
+[[fault]]
+name = "spef_unit_multiplier"
+build = "python3 tests/faults/damage_views.py build/flow/views/ttp_slow.spef --spef-multiplier 1.12"
+command = "python3 scripts/check_views.py --views build/flow/views --build build/flow --only spef --corners slow,typ"
+says = "FAIL spef slow unit"
+needs = ["build/flow/views/ttp_slow.spef", "build/flow/views/ttp_typ.spef", "build/flow/views/ttp.v", "build/flow/views/ttp_func.sdc", "build/flow/final.def"]
+
+# The fast model's supply pins as plain inputs
+[[fault]]
+name = "liberty_plain_supplies"
+build = "python3 tests/faults/damage_views.py build/flow/views/ttp_fast.lib --plain-supplies"
+command = "python3 scripts/check_views.py --views build/flow/views --build build/flow --only liberty --corners fast"
+says = "FAIL liberty fast supply pins"
+needs = ["build/flow/views/ttp_fast.lib", "build/flow/views/ttp_fast.spef", "build/flow/views/ttp.v", "build/flow/views/ttp.lef", "build/flow/views/ttp_func.sdc", "build/flow/final.odb"]
+
+# The release 1.0 abstract, one obstruction on each layer over the block and its pins
+[[fault]]
+name = "one_obstruction_lef"
+build = "openroad -no_init -no_splash -exit tests/faults/one_obstruction_lef.tcl"
+command = "make chip-trial"
+says = "CHIP TRIAL FAIL: 194 nets route within spacing of a block obstruction"
+needs = ["build/flow/final.odb", "build/flow/views/ttp.lef", "build/flow/views/ttp_pins.txt", "build/flow/views/ttp.v", "build/flow/views/ttp_slow.lib", "build/flow/views/ttp_fast.lib", "build/flow/views/ttp_slow.spef", "build/flow/views/ttp_fast.spef", "build/flow/views/ttp_func.sdc", "build/flow/views/ttp_shift.sdc"]
+
+# The design's bench with a probe bound into the reconstruction, which checks the 7-cycle
+# coefficient latency of every line. The probe reaches inside the design, which the design's
+# own bench may not, and binds only where the RTL's module names exist.
+[[extra_bench]]
+top = "ttp_tb"
+files = ["tb/ttp_tb_pkg.sv", "tb/ttp_coefficient_probe.sv", "tb/ttp_scoreboard.sv", "tb/ttp_tb.sv"]
+plusargs = ["+test=workload", "+test=vectors +case=sustained", "+test=vectors +case=spaced", "+test=vectors +case=rounding", "+test=framing", "+test=backpressure", "+test=registers", "+test=flush", "+test=settings", "+test=resets", "+test=random +seed=1", "+test=random +seed=2"]
+
 # Committed hand-off views, rebuilt by make views
 [[rebuilt]]
 committed = "views/ttp.lef"

@@ -1,4 +1,5 @@
-// Passive reference model of ttp: predicts and checks every port of the design from the pins alone
+// Passive reference model of ttp: predicts and checks every port of the design from the pins alone,
+// and on the RTL the coefficient latency at the reconstruction register
 
 module ttp_scoreboard
   import ttp_tb_pkg::*;
@@ -42,6 +43,8 @@ module ttp_scoreboard
   localparam int STATUS_LAG = 8;
   localparam int CHECK_DELAY = 120;
   localparam int HISTORY = 4096;
+  localparam int COEFFICIENT_LATENCY = 7;
+  localparam int LATE_WINDOW = 16;
 
   localparam int UNDECIDED = 0;
   localparam int KEPT = 1;
@@ -61,6 +64,13 @@ module ttp_scoreboard
     int           most_held;
     longint       pass_start;
   } expected_group_t;
+
+  typedef struct packed {
+    logic [47:0] coefficients;
+    logic [7:0]  number;
+    longint      due;
+    bit          held_before;
+  } latency_check_t;
 
   typedef struct packed {
     logic [13:0] address;
@@ -170,6 +180,14 @@ module ttp_scoreboard
   read_check_t read_checks [$];
   longint reads_checked = 0;
 
+  // Coefficient latency
+  latency_check_t latency_checks [$];
+  longint last_beat_cycle = 0;
+  longint latency_lines = 0;
+  longint latency_checked = 0;
+  longint latency_changed = 0;
+  longint latency_cancelled = 0;
+
   // AXI4-Lite
   int axi_state = AXI_IDLE;
   logic [13:0] axi_address = 0;
@@ -249,6 +267,8 @@ module ttp_scoreboard
     compute_pending = 0;
     group_seen = -1;
     groups.delete();
+    latency_cancelled += latency_checks.size();
+    latency_checks.delete();
     accepted = 0;
     dropped = 0;
     lost = 0;
@@ -309,6 +329,7 @@ module ttp_scoreboard
     stored_shifts = arriving_shifts;
     stored_weights = arriving_weights;
     accepted++;
+    expect_coefficients();
     if (verbose)
       $display("model %0d: line %0d stored, c = %0d %0d %0d", cycle, arriving_number,
                stored_coefficient[0], stored_coefficient[1], stored_coefficient[2]);
@@ -512,6 +533,7 @@ module ttp_scoreboard
         arriving[beats] = px_data;
         beats++;
         if (beats == WORDS) begin
+          last_beat_cycle = cycle;
           receiving = 0;
           awaiting_end = 1;
         end
@@ -932,6 +954,55 @@ module ttp_scoreboard
     end
   endfunction
 
+  // Coefficient latency at the reconstruction register
+
+  function automatic void expect_coefficients();
+    latency_check_t check;
+    latency_lines++;
+    if (coefficient_probes == 0)
+      return;
+    check.coefficients = 0;
+    for (int k = 0; k < COMPONENTS; k++)
+      check.coefficients[12*k +: 12] = 12'(stored_coefficient[k]);
+    check.number = arriving_number;
+    check.due = last_beat_cycle + COEFFICIENT_LATENCY - 1;
+    check.held_before = 0;
+    latency_checks.push_back(check);
+  endfunction
+
+  // Called between edges, so the register shows what the last edge loaded
+  function automatic void check_latency();
+    latency_check_t check;
+    bit held;
+    longint cycles_taken;
+    check = latency_checks[0];
+    held = recon_coefficient_copy[0] === check.coefficients && recon_coefficient_copy[1] === check.coefficients;
+    if (cycle == check.due - 1)
+      latency_checks[0].held_before = held;
+    if (cycle < check.due)
+      return;
+    cycles_taken = cycle - check.due + COEFFICIENT_LATENCY;
+    if (held && cycle == check.due) begin
+      latency_checked++;
+      if (!check.held_before)
+        latency_changed++;
+    end else if (held) begin
+      fail($sformatf("coefficients %h of line %0d reached the reconstruction register %0d cycles after the last beat, over the limit of %0d",
+                     check.coefficients[12*COMPONENTS-1:0], check.number, cycles_taken, COEFFICIENT_LATENCY));
+    end else if (cycles_taken < COEFFICIENT_LATENCY + LATE_WINDOW) begin
+      return;
+    end else begin
+      fail($sformatf("coefficients %h of line %0d not at the reconstruction register within %0d cycles of the last beat; lanes hold %h and %h",
+                     check.coefficients[12*COMPONENTS-1:0], check.number, cycles_taken, recon_coefficient_copy[0][12*COMPONENTS-1:0],
+                     recon_coefficient_copy[1][12*COMPONENTS-1:0]));
+    end
+    void'(latency_checks.pop_front());
+  endfunction
+
+  always @(negedge core_clk)
+    if (latency_checks.size() > 0)
+      check_latency();
+
   always @(posedge core_clk) begin
     cycle++;
     core_step();
@@ -975,6 +1046,19 @@ module ttp_scoreboard
       fail($sformatf("%0d result groups expected but never seen, first of line %0d", groups.size(), groups[0].words[31:24]));
     if (compute_pending)
       fail("a pass was still pending at the end of the test");
+    if (coefficient_probes == 0) begin
+      $display("coefficient latency: not checked, since no probe is bound at the reconstruction register (a netlist or a flattened design); %0d lines stored",
+               latency_lines);
+    end else begin
+      if (coefficient_probes > 1)
+        fail($sformatf("coefficient latency: %0d probes are bound, expected one", coefficient_probes));
+      if (latency_checks.size() != 0)
+        fail($sformatf("coefficient latency: %0d lines still unchecked at the end of the test", latency_checks.size()));
+      if (latency_changed == 0)
+        fail($sformatf("coefficient latency: no line of %0d stored changed the register, so the latency went untested", latency_lines));
+      $display("coefficient latency: %0d lines checked of %0d stored, %0d of them changed the register, %0d cancelled by a core reset",
+               latency_checked, latency_lines, latency_changed, latency_cancelled);
+    end
     $display("scoreboard: %0d groups and %0d words checked, %0d groups dropped, %0d AXI writes, %0d reads, %0d status reads",
              groups_checked, words_checked, groups_dropped, axi_writes, axi_reads, reads_checked);
   endfunction

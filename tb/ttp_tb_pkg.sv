@@ -44,6 +44,10 @@ package ttp_tb_pkg;
     end
   endfunction
 
+  // Reconstruction coefficient register, copied by ttp_coefficient_probe
+  int unsigned coefficient_probes = 0;
+  logic [1:0][47:0] recon_coefficient_copy;
+
   function automatic logic [13:0] basis_address(int component, int word);
     return BASIS + 14'(component * 14'h800) + 14'(word * 4);
   endfunction
