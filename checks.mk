@@ -59,7 +59,8 @@ ir-feeds: build/flow/final.odb
 	signoff run $(IR_FEEDS)/feed_straps.toml --only ir --out $(IR_FEEDS)/feed_straps
 	signoff run $(IR_FEEDS)/feed_600.toml --only ir --out $(IR_FEEDS)/feed_600
 	@for feed in 200 straps 600; do \
-	  $(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); print(sys.argv[2], {k: v for k, v in r['figures'].items() if k.startswith('ir_')})" \
+	  $(PYTHON) -c "import json, sys; check = json.load(open(sys.argv[1]))['checks']['ir']; \
+	    [print(sys.argv[2], item['name'], item['status'], item['text']) for item in check['items']]" \
 	    $(IR_FEEDS)/feed_$$feed/report.json $$feed; \
 	done
 
