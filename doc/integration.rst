@@ -14,6 +14,12 @@ them.
 The corners named below are slow (1.08 V, 125 C, maximum RC), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Timing includes 5% OCV.
 
+The figures of these notes come from release 1.0.1, commit bf1c852. ``make
+views-check``, ``make chip-trial`` and ``make scan-shift`` are those of the
+clean-checkout ``make signoff`` of the release. ``make clock-report`` and
+``make ir-feeds`` ran on a working build of the same commit, whose GDS equals
+the release build's apart from the stream's dates.
+
 
 Clocks
 ======
@@ -28,8 +34,8 @@ The rising edges of the two clocks must reach the block's clock pins within
 0.2 ns of each other at every corner. The constraints add this 0.2 ns to the
 uncertainty of the paths between the clocks and allow nothing more. A larger
 offset shows up first as hold violations on short paths from one domain to the
-other. Inside the block ``ctrl_clk`` is balanced to ``core_clk``. In run r06 the
-mean arrival at the registers of ``core_clk`` minus that of ``ctrl_clk`` was
+other. Inside the block ``ctrl_clk`` is balanced to ``core_clk``. On the 1.0.1
+build (``make clock-report``) the mean arrival at the registers of ``core_clk`` minus that of ``ctrl_clk`` was
 -0.004 ns (slow), 0.022 ns (typical) and 0.024 ns (fast), so the offset at the
 pins is in effect the offset at the registers.
 
@@ -43,11 +49,11 @@ time as the backbone's registers. The port budgets count from that edge. If
 the chip balances only to the pins, the backbone's short paths into the block
 will fail hold by about the insertion delay.
 
-The table is the clock report of run r06 on the extracted parasitics, scaled
-per corner as in sign-off. It counts the registers only. The SRAM clock pins
+The table is ``make clock-report`` on the 1.0.1 build, on the extracted
+parasitics scaled per corner as in sign-off. It counts the registers only. The SRAM clock pins
 are fed earlier on purpose and need nothing from the chip.
 
-.. list-table:: Clock arrival at the registers, run r06 (ns)
+.. list-table:: Clock arrival at the registers, release 1.0.1 (ns)
    :header-rows: 1
 
    * - Corner
@@ -94,8 +100,9 @@ are fed earlier on purpose and need nothing from the chip.
      - 0.957
 
 The Liberty models carry the insertion delay of each clock pin as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. A timer with propagated clocks
-picks it up from there (see Hand-off views).
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for the chip's clock
+tree builder. Their timing arcs already include the block's tree, and OpenSTA
+does not add the insertion delay again (see Using the timing models).
 
 
 Resets
@@ -207,7 +214,7 @@ north to south over the whole height of the die, with VDD and VSS alternating
 The block uses nothing on TopMetal2, so the chip's grid is free to run across
 it.
 
-.. list-table:: TopMetal1 supply straps (x of the strap centre)
+.. list-table:: TopMetal1 supply straps, abstract LEF of release 1.0.1 (x of the strap centre)
    :header-rows: 1
 
    * - Net
@@ -233,29 +240,32 @@ with VDD from y = 50 um and VSS from y = 150 um above the block's south edge.
 That gives 7 VDD rows and 6 VSS rows, or 168 VDD and 150 VSS feed points, and
 sign-off's IR check feeds the block at exactly these points. A finer grid can
 only help. A coarser one must be checked again, because the drop grows with
-the pitch, as the figures of run r03 show.
+the pitch, as the table shows. Each row is sign-off's ``ir`` check alone on the
+1.0.1 build, run by ``make ir-feeds`` with that feed. The 600 um grid puts VDD
+at 150 um and VSS at 450 um above the south edge (48 and 50 feed points).
 
-.. list-table:: Static IR drop with different feeds, run r03
+.. list-table:: Static IR drop with different feeds, release 1.0.1 (``make ir-feeds``)
    :header-rows: 1
 
    * - Feed
      - VDD
      - VSS
    * - TopMetal2 crossings, each net every 200 um
-     - 0.052%
-     - 0.068%
+     - 0.055% (0.655 mV)
+     - 0.049% (0.584 mV)
    * - every strap fed along its whole length
-     - 0.048%
-     - 0.067%
+     - 0.052% (0.624 mV)
+     - 0.048% (0.575 mV)
    * - TopMetal2 crossings, each net every 600 um
-     - 0.078%
-     - 0.117%
+     - 0.072% (0.860 mV)
+     - 0.116% (1.390 mV)
 
 The static IR budget is 3% per rail (36 mV at 1.2 V). The block's part, from
-its TopMetal1 straps down to the cells with the 200 um feed above, is 0.055%
-(VDD, 0.66 mV) and 0.049% (VSS, 0.58 mV) of the supply in the sign-off of run r06. What is left of
-the 3% is the chip's share for its grid down to the block's straps. Sign-off
-gives the block's power as 34.8 mW for run r06, from the sustained workload.
+its TopMetal1 straps down to the cells with the 200 um feed above, is the
+first row, which the release sign-off run gives as well. What is left of the
+3% is the chip's share for its grid down to the block's straps. Sign-off gives
+the block's power as 34.8 mW in the release run, from the sustained
+workload.
 
 
 Placement and keep-outs
@@ -263,18 +273,26 @@ Placement and keep-outs
 
 The block is placed with its south edge facing the backbone and needs no
 keep-out beyond its die. The abstract LEF obstructs every layer from Metal1 to
-TopMetal1 over the block, from x = 9.6 to 1860.96 um and over the full height,
-and nothing on TopMetal2. The 9.6 um strips at the west and east ends of the
-die are not obstructed and hold no metal. Only the wells at the row ends reach
-0.24 um into them. These figures come from the run r06 layout and from a LEF
-written from its database, which matches the view of run r03.
+TopMetal1 from x = 9.6 to 1860.96 um and over the full height, except a
+corridor of the layer's minimum spacing around each pin and its own metal, and
+nothing on TopMetal2. On Metal2 the corridors open the south edge to each pin,
+and on Metal3 the obstruction also leaves 0.775 um around each signal pin for
+a via. On TopMetal1 the 49 supply straps stand in 1.64 um gaps of the
+obstruction. The 9.6 um strips at the west and east ends of the die are not
+obstructed and hold no metal. Only the wells at the row ends reach 0.24 um into
+them. These figures come from the abstract LEF of release 1.0.1, its check
+against ``final.gds`` (see Hand-off views) and the GDS itself. The chip-level trial of run r08 placed
+the block 50.4 um above a row of chip pins. With its south edge inside a
+global-routing cell (40.32 um, against the router's 7.2 um cells) the global
+route overflowed at the pin corridors, so the block's edge should lie on a
+cell boundary of the chip's global router.
 
 
 Pin order
 =========
 
 The 194 signal pins lie on Metal2 along the south edge at a 9.12 um pitch,
-from x = 14.40 to 1774.56 um (run r06). Each pin is 0.2 um wide and reaches 1 um into
+from x = 14.40 to 1774.56 um (abstract LEF of release 1.0.1). Each pin is 0.2 um wide and reaches 1 um into
 the block. No pins are on the north, west or east edges. From west to east
 the groups are:
 
@@ -334,7 +352,7 @@ Scan was inserted by the flow into eight chains, which hold all 3,075 flops.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes the two
 clocks.
 
-.. list-table:: Scan chains, run r06
+.. list-table:: Scan chains, release 1.0.1 (``make scan-shift``)
    :header-rows: 1
 
    * - Chains
@@ -405,7 +423,10 @@ them to ``build/flow/views/``. Each corner gets its own OpenROAD session that
 reads only that corner's Liberty files and parasitics, so a fast-corner view
 never carries slow delays. ``make views-check`` then reads every view back
 with the tool that an integrator would use and compares it with the database
-it came from.
+it came from, and ``make chip-trial`` places, feeds, routes and times the
+block at chip level from the views alone. The abstract LEF and the three
+Liberty models are also committed in ``views/``, and sign-off holds them
+equal to the rebuilt ones.
 
 .. list-table::
    :header-rows: 1
@@ -420,26 +441,32 @@ it came from.
      - a copy of the flow's ``final.gds``, which already contains the
        standard-cell and SRAM layouts
      - ``final.gds`` byte for byte, its cell list, and a pin shape and a label
-       on every LEF pin
+       on every DEF pin
    * - Abstract
      - ``ttp.lef``
-     - ``write_abstract_lef -bloat_occupied_layers``
-     - the DEF's pins (names, directions, layers and rectangles), and
-       ``read_lef`` in OpenROAD
+     - ``write_abstract_lef -bloat_occupied_layers``, then
+       ``scripts/abstract_lef.py``, which adds each pin's own metal and cuts
+       the obstructions back around the pins
+     - the DEF's pins, every shape of ``final.gds``, the spacing to each pin,
+       room for a via above each signal pin, ``read_lef`` in OpenROAD, and
+       the chip-level trial
    * - Timing models
      - ``ttp_slow.lib``, ``ttp_typ.lib``, ``ttp_fast.lib``
      - ``write_timing_model``, one session per corner, with no driving cell on
-       the inputs
-     - the block's own setup, hold and clock-to-output timing at 19 ports, and
-       ``read_liberty`` in ``sta``
+       the inputs, then supply pins added
+     - the block's own setup, hold and clock-to-output timing at 19 ports,
+       the arcs of every constrained input, the supply pins, and
+       ``read_liberty`` in ``sta`` and Yosys
    * - Parasitics
      - ``ttp_slow.spef``, ``ttp_typ.spef``, ``ttp_fast.spef``
-     - extraction as in sign-off, with the capacitance unit scaled per corner
-     - the sign-off scale, each other, and ``read_spef`` in ``sta`` on the
-       netlist
+     - extraction as in sign-off, with every capacitance scaled for the
+       corner
+     - the unit line, the typical file times the corner's scale, and
+       sign-off's slack from ``sta`` on the netlist
    * - Netlists
      - ``ttp.v``, and ``ttp_pg.v`` with supply connections
-     - ``write_verilog`` and ``write_verilog -include_pwr_gnd``
+     - ``write_verilog -remove_cells`` with the fill and decap cells, and
+       ``write_verilog -include_pwr_gnd``
      - the DEF's instance count, ``link_design`` in ``sta`` and
        ``read_verilog`` in Yosys
    * - Constraints
@@ -454,13 +481,26 @@ it came from.
 How the views are made
 ----------------------
 
+The abstract starts from OpenROAD's ``write_abstract_lef``, which covers each
+layer from Metal1 to TopMetal1 with one rectangle. ``scripts/abstract_lef.py``
+then reads ``final.gds`` and gives each signal pin the metal of its own net
+that touches it on the pin's layer, that is the Metal2 wire from the pin up to
+its first via (9.4 um or less for half of the pins, and at most 32.5 um, at
+``ctrl_clk``). Every obstruction keeps the layer's
+extent but stays the layer's minimum spacing away from each pin and strap
+(0.21 um on Metal2, 1.64 um on TopMetal1). On Metal3 it also leaves room above
+each signal pin for the largest pad of the kit's default vias and its spacing
+(0.775 um around the pin), so a chip router can land a via on the pin. Where
+the spacing corridor reaches past another net's metal at a corner, that metal
+is obstructed again. Nothing is drawn on TopMetal2. ``core_clk`` and
+``ctrl_clk`` are ``USE CLOCK``.
+
 The parasitics are extracted with the platform's rules and the cut
 resistances of the technology LEF, the way sign-off extracts them. Sign-off
 times the slow corner with maximum RC and the fast corner with minimum RC, so
-the capacitance unit in the header of each SPEF carries that corner's scale
-(``*C_UNIT 1.12 PF`` slow, ``1 PF`` typical, ``0.88 PF`` fast). A reader that
-honours the unit line applies the scale by itself. Apart from that line the
-three files are identical.
+every capacitance of the slow file is the typical one times 1.12, and of the
+fast file times 0.88, written with six significant digits. All three files use
+``*C_UNIT 1 PF``, and apart from the capacitances they are identical.
 
 Each corner session reads the functional SDC with the clock tree marked as
 built, removes the driving cell from every input and writes the timing model.
@@ -469,7 +509,10 @@ adds the delay of its own driver. OpenSTA keeps a driving cell under
 ``set_drive 0``, so we give every input an empty driving cell instead and stop
 if any input still has a slew. ``write_timing_model`` sets the SDC's port
 delays, loads and derates aside, so the model holds the block's delays without
-on-chip variation.
+on-chip variation. The session then replaces the model writer's plain
+``VDD`` and ``VSS`` pins by ``pg_pin`` entries (primary power and ground), adds
+a ``voltage_map`` at the corner's voltage (1.08, 1.20 and 1.32 V) and relates
+every signal pin to both.
 
 The models describe functional mode. ``scan_en`` and ``scan_mode`` are held at
 0 there, so those two pins have no arcs, and neither do the unused address
@@ -477,25 +520,33 @@ bits ``axil_araddr[1:0]`` and ``axil_awaddr[1:0]``. Shift mode has constraints
 (``ttp_shift.sdc``) but no model.
 
 The SDC views are written by ``write_sdc`` in sessions that load the slow and
-fast corners with their SPEF files, as the flow's own sessions do. The port
-budgets therefore refer to the same registers as in sign-off, but by name
-(``-reference_pin``) instead of through the sign-off helper, so any STA tool
-can read the files together with ``ttp.v`` and the SPEF.
+fast corners with their SPEF files, as the flow's own sessions do. Each port
+budget refers by name (``-reference_pin``) to the clock pin of one register
+per clock, chosen once for both corners, so any STA tool can read the files
+together with ``ttp.v`` and the SPEF. Sign-off picks the register for each
+corner, which is why the input ports' hold at fast reads 3.5 ps better with
+the SDC view than in sign-off (see How the views are checked).
+
+The functional netlist ``ttp.v`` leaves out the 318,574 fill cells, the only
+CLASS CORE SPACER cells placed, and keeps the 183 antenna diodes, which are
+connected. The supply netlist ``ttp_pg.v`` keeps every placed instance.
 
 Using the timing models
 -----------------------
 
-The models are meant to be timed with propagated clocks. The
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin
-carry the insertion delay, and the reader adds it to the clock-to-output arcs.
-With ideal clocks the clock-to-output arcs leave the insertion delay out,
-while the setup and hold arcs include it either way.
+The setup, hold and clock-to-output arcs count from the edge at the block's
+clock pin, so they include the block's clock tree. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on each clock pin give
+that insertion delay for the chip's clock tree builder, which can take each
+clock pin as a sink with that delay. OpenSTA 3.1.0 does not add them to the
+clock arrival at the pin, so a chip timed to the pin alone sees the hold
+requirement of the model figures below in full.
 
-These are the figures of run r03 for a rising input or output against the
-rising clock edge, with 20 fF on the outputs. They will be taken again on the
-released database.
+These are the model's figures for a rising input or output against the rising
+clock edge, with 20 fF on the outputs, from ``make views-check`` on the 1.0.1
+build (the ``model_CORNER.log`` files of its work folder).
 
-.. list-table:: Model figures, run r03 (ns)
+.. list-table:: Model figures, release 1.0.1 (ns)
    :header-rows: 1
 
    * - Figure
@@ -503,33 +554,36 @@ released database.
      - Typical
      - Fast
    * - ``px_data[0]`` setup
-     - -1.436
-     - -0.945
-     - -0.670
+     - -1.081
+     - -0.698
+     - -0.491
    * - ``px_data[0]`` hold
-     - 1.514
-     - 0.989
-     - 0.699
+     - 1.159
+     - 0.742
+     - 0.518
    * - ``res_tdata[0]`` clock to output
-     - 2.854
-     - 1.799
-     - 1.220
+     - 2.784
+     - 1.748
+     - 1.190
    * - ``axil_awaddr[2]`` setup
-     - -1.557
-     - -1.003
-     - -0.706
+     - -1.352
+     - -0.866
+     - -0.606
    * - ``axil_awaddr[2]`` hold
-     - 1.667
-     - 1.063
-     - 0.743
+     - 1.447
+     - 0.918
+     - 0.639
    * - ``axil_rdata[0]`` clock to output
-     - 3.191
-     - 1.976
-     - 1.323
+     - 2.971
+     - 1.838
+     - 1.231
 
 The setup figures are negative and the hold figures large because they are
 measured against the edge at the clock pin, which the block's registers see
-one clock tree later.
+one clock tree later. Over all 103 inputs that have arcs, the largest hold
+requirement is at ``axil_araddr[6]``: 1.650 ns at slow, 1.037 ns at typical and
+0.707 ns at fast. The largest setup requirement is at ``px_valid``: 0.995,
+0.551 and 0.277 ns.
 
 How the views are checked
 -------------------------
@@ -539,6 +593,13 @@ FAIL line per check and exits non-zero on any failure. A missing file, a tool
 that does not run, a warning or error from a reader, and a value that cannot
 be read all count as failures. The logs of its tool sessions are kept in
 ``build/flow/views_check/``.
+
+The abstract is checked against the layout it came from. On each layer from
+Metal1 to TopMetal1, every shape of ``final.gds`` must lie under an
+obstruction or a pin, no obstruction may come within the layer's minimum
+spacing of a pin (measured as a Euclidean distance), every pin rectangle must
+be drawn metal joined to the DEF's pin shape, and the Metal3 above each
+signal pin must be clear of obstructions for a via pad and its spacing.
 
 For the timing models we take the block's own timing in an OpenROAD session on
 ``final.odb`` with the view's SPEF and the written SDC, without port delays,
@@ -552,46 +613,82 @@ cell, with propagated clocks and the same load. The two must agree within
 ``res_tlast``, ``res_tdata[0]``, ``res_tdata[31]``, ``axil_awvalid``,
 ``axil_awaddr[2]``, ``axil_wdata[31]``, ``axil_arvalid``, ``axil_rready``,
 ``axil_awready``, ``axil_bvalid``, ``axil_rdata[0]``, ``axil_rdata[31]`` and
-``axil_rvalid``.
+``axil_rvalid``. A second ``sta`` session on the model reads the setup and hold
+of every input that the functional SDC constrains, and every one but the six
+named above must have both.
 
-On the database of run r03, ``make views`` took 84 s and ``make views-check``
-133 s, and all 131 checks passed. The models agreed with the block's own
-timing within 0.4 ps on all 87 figures, the largest difference being a
-clock-to-output figure at the slow corner. The written SDC files gave the same
-slack as the committed ones on the 160 worst endpoints of each mode (setup and
-hold, slow and fast). The LEF's 196 pins and 341 rectangles equalled the
-DEF's, and the GDS had a pin shape (datatype 2) and a label (datatype 25) on
-each of them. Of the drivers in the netlist, 287 had no parasitics, and none of
-them had a load. They were 267 dummy loads of the clock trees, 16 unused SRAM
-outputs and the four unused address bits. These figures will be taken again on
-the released database.
+The SPEF is checked by its unit line, by comparing every capacitance of the
+slow and fast files with the typical one times the corner's scale, and by
+timing ``ttp.v`` in ``sta`` with each corner's cells, SPEF and ``ttp_func.sdc``.
+The worst setup slack at slow and the worst hold slack at fast must lie within
+5 ps of sign-off's, as recorded in ``runs/signoff.csv``.
+
+On the 1.0.1 build, all 152 checks passed. The models agreed with the block's
+own timing within 0.4 ps on all 174 figures, the largest difference being a
+clock-to-output figure at the slow corner (``res_tvalid``). The written SDC
+files gave the same slack as the committed ones on the 160 worst endpoints of
+each mode (setup and hold, slow and fast). The SPEF gave a setup slack of
+0.66391 ns at slow, sign-off's to the ps, and a hold slack of 0.06541 ns at
+fast against sign-off's 0.06189 ns. The 3.5 ps are the reference register of
+the input budgets (see How the views are made). The worst hold path of the
+registers inside the block, 0.0654 ns, is the same in both. The LEF's 196
+pins hold the DEF's 341 rectangles and 818 rectangles of the pins' own metal,
+and the GDS has a pin shape (datatype 2) and a label (datatype 25) on each DEF
+pin. Of the 47,579 instances of ``ttp.v``, 401 drivers have no parasitics, and
+none of them has a load. They are 381 dummy loads of the clock trees, 16
+buffers on unused SRAM outputs and the four unused address bits. Of the 111
+inputs, 107 have an antenna diode on their net, and the other four are the
+unused address bits, which reach no gate.
+
+``make chip-trial`` builds a chip of 1951.2 x 1428.84 um around the block from
+the LEF, the Liberty models, the netlist, the SPEF and the SDC views alone. A
+row of 194 chip pins on Metal2 faces the block's south edge, each pin wired
+straight to its block pin, and a TopMetal2 grid at the pitch of the Supply
+section drops onto every strap of its own net. OpenROAD's global and detailed
+routers route it, and ``sta`` times it on the block's models at slow and fast
+in both modes. Because the SDC views refer their budgets to registers inside
+the block, the trial moves each reference to the block's clock pin with that
+register's latency, measured on ``ttp.v`` and the SPEF. On the 1.0.1 views it
+passed with no router violation, no open net, no wire within spacing of an
+obstruction, 168 VDD and 150 VSS feeds with no strap unfed, and a worst slack
+of 1.492 ns setup at slow and 0.120 ns hold at fast (run r08). On the release
+1.0 LEF its router reported no violation either, because it ends each wire on
+an obstruction that covers the pin, and the trial failed on its own spacing
+check of the wires against the obstructions.
 
 The check does not compare ``ttp_pg.v`` with the GDS, which is left to
 sign-off LVS, and it does not check the models' slew and capacitance limits.
-The LEF has not yet been tried in a chip-level route.
+The chip-level trial has no DRC or LVS of its own beyond the router's and its
+spacing check, and no chip clock tree.
 
 Limitations
 -----------
 
-* The models show a large hold requirement at the input pins (up to 1.7 ns at
-  the slow corner in run r03), because the clock trees are deep. A chip that
-  balances only to the block's clock pins will see hold violations there.
-* The models contain no derates. The integrator applies their own OCV.
-* The models list ``VDD`` and ``VSS`` as plain input pins, not as supply pins,
-  and a reader may warn that they are unconnected.
-* The obstruction on each layer from Metal1 to TopMetal1 is one rectangle over
-  the block, so it also covers the signal pins on Metal2 and the supply straps
-  on TopMetal1. The pins are reached from the south edge and the straps from
-  TopMetal2.
+* The models show a large hold requirement at the input pins (up to
+  1.650 ns at slow, 1.037 ns at typical and 0.707 ns at fast, at
+  ``axil_araddr[6]``), because the clock trees are deep. A chip that balances
+  only to the block's clock pins will see hold violations there.
+* The models contain no derates. The integrator applies their own OCV. At
+  chip level the model's arcs read up to 0.2 ns better at the inputs than the
+  block's derated netlist (run r08).
+* OpenSTA does not apply the models' ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` arcs to the clock arrival (see Using the timing
+  models).
+* The SDC views name registers inside the block as the reference of each port
+  budget. At chip level, where the block is a Liberty cell, the integrator must
+  move the reference to the clock pin with that register's latency, as the
+  chip-level trial does. The register is one per clock for all corners.
 * The LEF has no antenna figures, because ``write_abstract_lef`` writes none.
-  Each input is protected inside the block by an antenna diode beside its
-  first cell. The netlist of run r03 did not have these diodes yet, and the
-  run r06 database has 107.
-* Both netlists contain every placed instance, including the fill cells
-  (318,574 in run r06).
-* The SPEF scale is carried in ``*C_UNIT`` with 1.12 and 0.88 as
-  multipliers. The SPEF standard allows only 1, 10 and 100, so a strict reader
-  may reject the slow and fast files or fall back to nominal capacitance.
+  Each input that reaches a gate is protected inside the block by an antenna
+  diode on its net (107 of the 111 inputs).
+* Each signal pin of the LEF includes its own Metal2 wire up to the first via,
+  so a router may land anywhere on it. The corridor around that wire is
+  0.21 um, the minimum spacing, and a chip wire that runs alongside it inside
+  the block would need more where the spacing table asks for it.
+* ``ttp.gds`` is equal to release 1.0's apart from the dates that the stream
+  writer puts into every structure, so two builds of the same layout differ
+  in those bytes. ``make gds-same`` compares the layout without them against
+  the digest in ``runs/layout_digest.txt``.
 
 
 Checklist
@@ -605,7 +702,9 @@ The chip must:
   the clock report,
 * hold each reset for its minimum length, and reset the result receiver with
   ``core_rst_n`` and the AXI4-Lite master with ``ctrl_rst_n``,
-* meet the port budgets at the slow corner,
+* meet the port budgets at the slow corner, with the SDC views' reference
+  registers moved to the block's clock pins where the block is timed as its
+  Liberty model,
 * place the block with its south edge to the backbone, in the pin order above,
 * feed every TopMetal1 supply strap from TopMetal2 at the assumed pitch or
   finer, within the chip's share of the IR budget,

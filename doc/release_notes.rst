@@ -2,6 +2,86 @@
 Timing-tool processor: release notes
 =========================================
 
+Release 1.0.1
+=============
+
+Release 1.0.1 corrects the hand-off views of release 1.0, their scripts and
+their documents. The RTL (commit fcf8f77), the flow and the layout are those
+of release 1.0: the GDS equals 1.0's apart from the dates that the stream
+writer stamps into it (digest without them ``043889e9...``, in
+``runs/layout_digest.txt``, checked by ``make gds-same``).
+
+The release is commit bf1c852. ``make signoff`` from a clean checkout with an
+empty ``build/``, which now includes the GDS comparison, the views check and
+the chip-level trial, gave SIGNOFF PASS, and ``signoff run signoff/ttp.toml
+--release`` on the same build gave SIGNOFF PASS (31 checks passed; lock,
+frozen and levels not applicable in the checkout). No figure moved, so
+``runs/signoff.csv`` (run r06) stands and matched 15 of 15: setup +0.664 ns at
+slow, hold +0.062 ns at fast, 34.8 mW, static IR drop 0.055% (VDD) and 0.049%
+(VSS). Later commits change only documents, records and the printout of
+``make ir-feeds``.
+
+Views changed
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change
+   * - ``ttp.lef``
+     - Each signal pin carries its own metal up to its first via, and every
+       obstruction stays the layer's minimum spacing away from the pins and
+       straps, with room above each signal pin for a via pad. ``core_clk`` and
+       ``ctrl_clk`` are ``USE CLOCK``.
+   * - ``ttp_slow.spef``, ``ttp_fast.spef``
+     - Capacitances scaled by 1.12 and 0.88 in the file, under
+       ``*C_UNIT 1 PF``.
+   * - ``ttp_slow.lib``, ``ttp_typ.lib``, ``ttp_fast.lib``
+     - ``VDD`` and ``VSS`` as ``pg_pin`` with a ``voltage_map`` at the corner's
+       voltage, related to every signal pin. Timing values within 0.01 ps of
+       release 1.0's.
+   * - ``ttp.v``
+     - Without the 318,574 fill cells (47,579 instances). ``ttp_pg.v`` keeps
+       every placed instance.
+
+The integration notes now give every figure from the 1.0.1 build: the model
+figures, the input hold requirements at each corner, the input diodes, the
+views-check counts, the IR figures with three feeds and the insertion delays.
+
+Checks added
+------------
+
+* ``make views-check`` lays the LEF over ``final.gds`` (every shape under an
+  obstruction or a pin, no obstruction within spacing of a pin, room for a
+  via), checks the SPEF unit and scale and sign-off's slack from the netlist
+  and SPEF, the Liberty supply pins and their reading in Yosys, every input's
+  arcs, and the instance counts of both netlists. All 152 checks passed.
+* ``make chip-trial`` places the block in a chip from the views alone, feeds
+  every strap from a TopMetal2 grid, routes every signal pin to a chip pin
+  with OpenROAD's routers and times the chip in OpenSTA at slow and fast in
+  both modes (run r08). It passed on the 1.0.1 views and fails on the 1.0
+  LEF.
+* Four planted faults hold these checks (``lef_pin_metal_dropped``,
+  ``spef_unit_multiplier``, ``liberty_plain_supplies`` and
+  ``one_obstruction_lef``).
+* An extra bench of sign-off binds a probe into the reconstruction and checks
+  the 7-cycle coefficient latency of every line on the RTL. It does not count
+  at a release, and the mutant of an inverted coefficient load still survives
+  sign-off's mutant run (design review, V7).
+
+Known limitations
+-----------------
+
+The views carry the limitations listed in the integration notes (Hand-off
+views, Limitations). The ones a chip team meets first are the large hold
+requirement of the models at the input pins (up to 1.650 ns at slow), which
+calls for the block's clock pins to be balanced with their insertion delay,
+and the SDC views' port budgets, which refer to a register inside the block
+and must be moved to the clock pin at chip level. Capture in scan mode has not
+been timed.
+
+
 Release 1.0
 ===========
 
@@ -16,8 +96,10 @@ signal pins on the south edge.
 
 The release is commit 1543f80. Its layout is the database of run r06 (flow
 at commit deee8fe, RTL at commit fcf8f77), which ``make signoff`` rebuilt
-from a clean checkout of 1543f80 with an empty ``build/`` to the same GDS,
-byte for byte. Later commits change only documents and records.
+from a clean checkout of 1543f80 with an empty ``build/`` to the same layout.
+The stream writer stamps the time into every structure of the GDS, so two
+builds differ in those bytes only; release 1.0.1 compares the layouts without
+them. Later commits change only documents and records.
 
 Results
 -------

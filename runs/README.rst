@@ -109,3 +109,22 @@ before the clock tree. Each row has a record beside this file.
      - n/a
      - 0 markers, every group (7012 s)
      - n/a
+   * - r08
+     - bf1c852
+     - chip-level trial of the hand-off views (``make chip-trial``)
+     - +1.492 at chip level on the block's model
+     - n/a
+     - +0.120 (fast) at chip level
+     - 0 at global route
+     - 0 router violations, 0 open nets, every strap fed
+     - chip 1951.2 x 1428.84 um
+   * - r09
+     - bf1c852
+     - views of release 1.0.1; clean-checkout ``make signoff``, ``--release``
+     - +0.664 (sign-off)
+     - 0
+     - +0.062 (fast)
+     - 0 at global route
+     - 0 router markers, 0 DRC markers (main rules), LVS clean; views check
+       152 of 152; SIGNOFF PASS
+     - 658,611 um2 cells, 51.9%
