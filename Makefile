@@ -24,7 +24,7 @@ early: build/flow/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early build/flow/3_place.odb --out build/signoff/early
 
 # Every stage to GDS from a clean checkout, then the sign-off command and the own scripts
-signoff: final gds-same views views-check chip-trial latency throughput fourstate scan-shift check-floorplan
+signoff: final gds-same views views-check chip-trial latency throughput fourstate scan-shift check-floorplan spare-check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:

@@ -6,7 +6,7 @@ PYTHON ?= python3
 # FLOW_OUT can name a saved run (make throughput FLOW_OUT=build/r03). A missing netlist fails.
 CHECKS_NETLIST = $(FLOW_OUT)/final.v
 
-.PHONY: gds-same ir-feeds clock-report latency latency-rtl latency-netlist throughput throughput-rtl throughput-netlist fourstate scan-shift
+.PHONY: gds-same ir-feeds clock-report latency latency-rtl latency-netlist throughput throughput-rtl throughput-netlist fourstate scan-shift spare-check
 
 # Coefficient latency on the RTL and the routed netlist
 latency: latency-rtl latency-netlist
@@ -33,6 +33,10 @@ fourstate: build/flow/1_synth.v
 # Shift through all eight chains of the routed database
 scan-shift: build/flow/final.odb
 	$(PYTHON) scripts/scan_shift.py --netlist build/flow/final.odb --out build/checks/scan
+
+# Spare cells against their plan, on the routed layout
+spare-check: build/flow/final.def
+	$(PYTHON) scripts/check_spares.py --def build/flow/final.def --out build/checks/spares
 
 # Clock insertion delay and skew per corner, and the gap between the two clocks' mean arrivals
 CLOCK_GAP_NS ?= 0.1
@@ -64,6 +68,6 @@ ir-feeds: build/flow/final.odb
 	    $(IR_FEEDS)/feed_$$feed/report.json $$feed; \
 	done
 
-# The layout against release 1.0's, whose digest without the stream's dates is committed
+# The GDS, written without dates, against the committed sha256 of the release layout
 gds-same: build/flow/final.gds
 	$(PYTHON) scripts/gds_digest.py build/flow/final.gds --expect "$$(grep -v '^#' runs/layout_digest.txt)"

@@ -65,14 +65,16 @@ $(eval $(call flow_stage,2_2_pins.odb,pins.tcl,2_1_floorplan.odb,$(FLOW_DIR)/pin
 $(eval $(call flow_stage,2_3_scan_swap.odb,scan_swap.tcl,2_2_pins.odb))
 $(eval $(call flow_stage,2_4_pdn.odb,pdn.tcl,2_3_scan_swap.odb))
 
-# Placement, scan chains, repair and a trial global route
+# Placement, scan chains, spare cells, repair and a trial global route
 $(eval $(call flow_stage,3_1_global_place.odb,global_place.tcl,2_4_pdn.odb,$(FLOW_DIR)/scan_stitch.tcl))
-$(eval $(call flow_stage,3_2_resize.odb,resize.tcl,3_1_global_place.odb))
-$(eval $(call flow_stage,3_place.odb,detail_place.tcl,3_2_resize.odb))
+$(eval $(call flow_stage,3_2_spares.odb,spares.tcl,3_1_global_place.odb,$(FLOW_DIR)/spares.txt))
+$(eval $(call flow_stage,3_3_resize.odb,resize.tcl,3_2_spares.odb))
+$(eval $(call flow_stage,3_place.odb,detail_place.tcl,3_3_resize.odb))
 $(eval $(call flow_stage,3_4_trial_route.odb,trial_route.tcl,3_place.odb))
 
 # Clock trees, routing and the final database
-FLOW_REPORT := $(FLOW_DIR)/report.tcl
+# The clock tree, ECO and final stages also time scan shift and capture.
+FLOW_REPORT := $(FLOW_DIR)/report.tcl $(abspath constraints/shift.sdc constraints/capture.sdc)
 $(eval $(call flow_stage,4_cts.odb,cts.tcl,3_place.odb,$(FLOW_REPORT)))
 $(eval $(call flow_stage,5_1_grt.odb,global_route.tcl,4_cts.odb,$(FLOW_REPORT)))
 $(eval $(call flow_stage,5_2_route.odb,detail_route.tcl,5_1_grt.odb,$(FLOW_REPORT)))

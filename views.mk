@@ -25,7 +25,7 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	    > $(FLOW_BUILD)/views_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/views_$$corner.log; exit 1; }; \
 	  tail -1 $(FLOW_BUILD)/views_$$corner.log; \
 	done
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  VIEW_MODE=$$mode VIEW_SDC=$(VIEW_CONSTRAINTS)/$$mode.sdc $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/views.tcl \
 	    > $(FLOW_BUILD)/views_$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/views_$$mode.log; exit 1; }; \
 	  tail -1 $(FLOW_BUILD)/views_$$mode.log; \

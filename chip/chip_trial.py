@@ -12,7 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CHIP = ROOT / "chip"
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("slow", "fast")
 SPEF_SCALE = {"slow": "1.12", "fast": "0.88"}
 THREADS = 4
@@ -112,7 +112,7 @@ def main():
 
     # Inputs
     needed = [views / name for name in ("ttp.lef", "ttp_pins.txt", "ttp.v", "ttp_slow.lib", "ttp_fast.lib",
-                                        "ttp_slow.spef", "ttp_fast.spef", "ttp_func.sdc", "ttp_shift.sdc")]
+                                        "ttp_slow.spef", "ttp_fast.spef", "ttp_func.sdc", "ttp_shift.sdc", "ttp_capture.sdc")]
     needed += [platform / "lef" / "sg13g2_tech.lef", platform / "rcx_patterns.rules"]
     missing = [str(path) for path in needed if not path.is_file()]
     for tool in ("openroad", "sta"):
@@ -289,7 +289,7 @@ def main():
 def finish(trial):
     criteria = ("criteria: zero detailed-router violations, every net connected, no wire within spacing of a "
                 "block obstruction, every block strap fed on the grid of the integration notes, setup slack "
-                ">= 0 at slow and hold slack >= 0 at fast in both modes, every chip net annotated, no "
+                ">= 0 at slow and hold slack >= 0 at fast in every mode, every chip net annotated, no "
                 "unconstrained endpoint or other check_setup warning, and no warning while reading the "
                 "Liberty files, the netlist and the SDC")
     print(criteria)

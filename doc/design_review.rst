@@ -452,3 +452,74 @@ and leaves the layout and the RTL as they were.
      - sign-off ``coverage`` (extra bench, 411 lines checked over the twelve
        runs), ``make latency``; the late-load patch fails all twelve runs
        of the extra bench
+
+
+Review of release 1.0.1
+=======================
+
+The review read the landed release 1.0.1 and asked what the next job needs: a
+mask set for the base layers, followed by a functional change in metal only.
+W1 to W5 are the findings. W4 and W5 are serious for that job, because both
+must be settled in the base layers before they are frozen. Release 1.1 adds
+spare cells and capture timing to the base layers, writes the GDS without
+dates, and closes the layout again. W2 and W3 stay listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The stream writer stamped the build time into every BGNLIB and
+       BGNSTR record, so two builds of one layout had different sha256
+       sums, and a release could not quote one that a rebuild reproduces.
+     - lesser
+     - ``flow/stream_gds.py`` writes the GDS without time stamps.
+       ``make gds-same`` compares the file's sha256 with the 1.1 layout's
+       in ``runs/layout_digest.txt`` and fails on any date in the file.
+     - ``make gds-same`` in the working build and in the clean-checkout
+       release build of 1.1 (one sha256); it failed on the 1.0.1 GDS
+       (352 dated records)
+   * - W2
+     - Each LEF pin carries its internal Metal2 wire up to the first via,
+       up to about 14 um into the block, inside a corridor of the minimum
+       spacing (0.21 um). A wide chip wire alongside its inner end would
+       need more.
+     - lesser
+     - None in 1.1. Listed in the integration notes (Limitations).
+     - not covered
+   * - W3
+     - The chip-level trial is the easy case: its chip pins face the block
+       pins straight on, and the models read up to 0.2 ns better than the
+       derated netlist.
+     - lesser
+     - None in 1.1. Listed in the integration notes (Limitations).
+     - not covered
+   * - W4
+     - Scan capture (``scan_mode`` = 1, ``scan_en`` = 0) was timed by
+       neither SDC. There the bypass makes each reset pin a data input of
+       every flop of its clock, and the clock gates follow their functional
+       enables. A hold miss on those paths would first show on a tester.
+     - serious
+     - ``constraints/capture.sdc`` and sign-off mode ``capture`` (both
+       clocks at 40 ns in phase, 10 ns of tester budget at every port). The
+       flow repairs hold in capture after each functional repair and reports
+       all three modes at the end. A ``[[crossing]]`` entry of its own
+       takes the bypassed resets in capture.
+     - sign-off ``slack``, ``clocks``, ``sdc`` and ``crossings`` in capture
+       at every corner; ``make chip-trial`` times the capture view
+   * - W5
+     - The layout held no spare cells, so any logic fix would reopen the
+       base layers.
+     - serious
+     - 55 clusters of 19 cells by the plan in the specification (Spare
+       cells), placed and fixed by the flow stage ``3_2_spares`` after
+       global placement, with every input on a tie cell of its own cluster.
+     - ``make spare-check`` on the routed layout; faults
+       ``spare_input_on_signal``, ``spare_input_floating`` and
+       ``spare_cluster_missing``; sign-off in every mode on the closed
+       layout

@@ -201,8 +201,8 @@ input was driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode. The
 functional constraints hold them there by case analysis and still give the
-scan ports the budgets above. In shift mode every port has 10 ns outside the
-block, in and out, at the 40 ns shift period.
+scan ports the budgets above. In shift and capture every port has 10 ns
+outside the block, in and out, at the tester's 40 ns period.
 
 
 Supply
@@ -372,9 +372,14 @@ For shifting, ``scan_en`` and ``scan_mode`` are both 1, and the tester drives
 both clock pins at 25 MHz (40 ns) in phase. ``scan_en`` selects the scan input
 of every flop and holds both clock gates open through their test enable.
 ``scan_mode`` bypasses the two reset synchronizers, so that each reset pin
-reaches its domain's flops directly and the tester controls the resets. Only
-shift mode has constraints. Capture with ``scan_mode`` at 1 and ``scan_en`` at
-0 has not been timed.
+reaches its domain's flops directly and the tester controls the resets.
+
+For capture, ``scan_en`` is 0 and ``scan_mode`` stays 1, with both clocks
+again at 25 MHz in phase. Every flop loads its functional input, the clock
+gates follow their functional enables, and each reset pin reaches the
+synchronous reset of every flop of its clock through the bypass, as data
+timed from the tester. Capture is signed off at every corner with the same
+10 ns tester budget at every port (``ttp_capture.sdc``).
 
 The SRAMs are not on the chains. Shifting can toggle their enables, so the
 basis must be loaded again after a scan test (see Software).
@@ -413,6 +418,21 @@ because the SRAM datasheet of the kit requires it (Macro Interface Signal
 List). The basis SRAMs can be written and read back over AXI4-Lite through
 port B, and the spectrum SRAMs can be exercised only by sending lines and
 checking the result groups.
+
+
+Spare cells
+===========
+
+The base layers hold 55 clusters of spare cells for a metal-only change.
+Every cluster has two inverters, two buffers, two NAND2, two NOR2, an AOI21,
+an OAI21, a MUX2, an XOR2 and two scan flip-flops, with their inputs on tie
+cells of their own cluster and their outputs open. Their instances are named
+``spare_cCC_KIND_I``. The specification (Spare cells) gives the plan, the
+positions, the layers that a change may use and how a spare flip-flop is
+taken into use. The spare flip-flops sit on ``core_clk``'s tree and are held
+in reset, and no spare is on a scan chain. The views carry them as ordinary
+cells. They draw leakage and, for the flip-flops, clock power, which the
+figures of these notes include.
 
 
 Hand-off views
@@ -470,7 +490,7 @@ equal to the rebuilt ones.
      - the DEF's instance count, ``link_design`` in ``sta`` and
        ``read_verilog`` in Yosys
    * - Constraints
-     - ``ttp_func.sdc``, ``ttp_shift.sdc``
+     - ``ttp_func.sdc``, ``ttp_shift.sdc``, ``ttp_capture.sdc``
      - ``write_sdc`` after reading the mode's SDC, one session per mode
      - the committed SDC's slacks, and ``read_sdc`` in ``sta`` at every corner
    * - Pin order
@@ -517,7 +537,8 @@ every signal pin to both.
 The models describe functional mode. ``scan_en`` and ``scan_mode`` are held at
 0 there, so those two pins have no arcs, and neither do the unused address
 bits ``axil_araddr[1:0]`` and ``axil_awaddr[1:0]``. Shift mode has constraints
-(``ttp_shift.sdc``) but no model.
+(``ttp_shift.sdc``) and so has capture (``ttp_capture.sdc``), but neither
+has a model.
 
 The SDC views are written by ``write_sdc`` in sessions that load the slow and
 fast corners with their SPEF files, as the flow's own sessions do. Each port
@@ -685,10 +706,9 @@ Limitations
   so a router may land anywhere on it. The corridor around that wire is
   0.21 um, the minimum spacing, and a chip wire that runs alongside it inside
   the block would need more where the spacing table asks for it.
-* ``ttp.gds`` is equal to release 1.0's apart from the dates that the stream
-  writer puts into every structure, so two builds of the same layout differ
-  in those bytes. ``make gds-same`` compares the layout without them against
-  the digest in ``runs/layout_digest.txt``.
+* The chip-level trial is the easy case. Its chip pins face the block's pins
+  straight on, so it does not show how the pins take wires that arrive at an
+  angle or run alongside the block.
 
 
 Checklist

@@ -508,6 +508,16 @@ their test enable, and ``scan_mode`` bypasses the reset synchronizers. The
 SRAMs are not on the chains. Shifting can toggle their enables, so the basis
 must be loaded again after a scan test.
 
+In capture mode ``scan_en`` is 0 and ``scan_mode`` is 1, and both clocks
+again run at 25 MHz in phase from the tester. Every flop loads its functional
+input, and the clock gates follow their functional enables. The bypass makes
+each reset pin a data input of every flop of its clock: it reaches their
+synchronous resets directly, timed from the tester like every other port. The
+tester's budget is 10 ns at every port, in and out, in both scan modes
+(``constraints/capture.sdc``, sign-off mode ``capture``). The flow repairs
+hold in capture after each functional repair, because the reset pins' paths
+through the bypass exist in no other mode.
+
 
 Floorplan
 =========
@@ -1270,6 +1280,149 @@ inputs.
 None drives a scan pin, because the scan swap and the stitching connect
 ``SCE`` and ``SCD``, and none a bit of logic, because synthesis folds constants
 into the gates.
+
+
+Spare cells
+-----------
+
+The base layers carry clusters of spare cells, so that a later functional
+change can be made in metal only. The plan is ``flow/spares.txt``, which the
+spare stage (``flow/spares.tcl``) reads to build the clusters and the spare
+check (``make spare-check``) reads to hold the layout to it.
+
+Each cluster holds the same 14 logic cells, chosen for the fixes that a
+control change usually needs, at a drive strength that can carry a local net
+of a few hundred micrometres.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 10 15 25
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied
+     - Names
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 2
+     - low
+     - ``spare_cCC_inv_0``, ``_1``
+   * - buffer
+     - ``sg13g2_buf_2``
+     - 2
+     - low
+     - ``spare_cCC_buf_0``, ``_1``
+   * - NAND2
+     - ``sg13g2_nand2_2``
+     - 2
+     - high
+     - ``spare_cCC_nand2_0``, ``_1``
+   * - NOR2
+     - ``sg13g2_nor2_2``
+     - 2
+     - low
+     - ``spare_cCC_nor2_0``, ``_1``
+   * - AOI21
+     - ``sg13g2_a21oi_2``
+     - 1
+     - low
+     - ``spare_cCC_aoi21_0``
+   * - OAI21
+     - ``sg13g2_o21ai_1`` (the kit's only size)
+     - 1
+     - high
+     - ``spare_cCC_oai21_0``
+   * - MUX2
+     - ``sg13g2_mux2_2``
+     - 1
+     - low
+     - ``spare_cCC_mux2_0``
+   * - XOR2
+     - ``sg13g2_xor2_1`` (the kit's only size)
+     - 1
+     - low
+     - ``spare_cCC_xor2_0``
+   * - flip-flop
+     - ``sg13g2_sdfrbpq_2``
+     - 2
+     - low
+     - ``spare_cCC_dff_0``, ``_1``
+
+The flip-flops are the scan flop with reset that every register of the design
+uses, one size up. Every input of a spare is tied, and every output is left
+open. Each cluster ties its inputs through its own tie cells, never to a
+signal and never straight to a rail: one ``sg13g2_tiehi`` for the seven NAND2
+and OAI21 inputs, two ``sg13g2_tielo`` for the sixteen other gate inputs, and
+one ``sg13g2_tielo`` for each flip-flop, which holds its ``D``, ``SCD``,
+``SCE`` and ``RESET_B`` low. No tie drives more than eight inputs, the
+kit's fanout limit. A cluster is therefore 19 cells (``spare_cCC_tiehi_0``,
+``spare_cCC_tielo_0``, ``_1``, ``_flop0``, ``_flop1`` besides the table), and
+its tie nets are ``spare_cCC_hi_0``, ``spare_cCC_lo_0``, ``_1``, ``_flop0`` and
+``_flop1``.
+
+Held at a constant, the gates never switch, so they draw only leakage. The
+flip-flops are held in reset, so their outputs never switch either, but their
+clock pins are on ``core_clk``'s tree, behind no clock gate. Sign-off takes a
+register whose clock pin carries no clock as unconstrained, and has no entry
+that lets one stand, so a spare flip-flop with its clock tied off cannot be
+signed off. On the tree they are ordinary leaves, balanced with the rest, and
+a change finds its clock already there. The cost is 110 more sinks on
+``core_clk`` and their clock power, which the 1.1 run record states. They are
+on no scan chain: the chains are stitched before the spares are added, and the
+scan checks count them out by name.
+
+Where they stand
+~~~~~~~~~~~~~~~~
+
+The 55 clusters are spread where the logic is in the placed picture of
+release 1.0.1. Clusters 00 to 45 lie on a grid of 200 um by 150 um over the
+standard-cell area, from x = 300 to 1500 um and y = 75 to 975 um, leaving out
+the corners where the grid falls on almost no logic. Clusters 46 to 49 halve
+the pitch between the register file and the line sequencer, at x = 1200 and
+1400 um and y = 150 and 300 um, where control changes are most likely to land.
+Clusters 50 to 54 cover the edges of the logic: under spectrum 0 and
+spectrum 1 at y = 1095 um, under basis 2 and basis 1 at (1720, 250) and
+(100, 150) um, and the east end of the pin band at (1500, 75) um.
+
+A cluster takes two rows. The two flip-flops and their ties sit in the row
+that holds the plan's centre, and the gates and their ties in the row below,
+one site apart and centred on the plan's x. The stage places them after global
+placement and before any repair, buffering or the clock trees, and fixes
+them, so that detailed placement moves the logic around them and every later
+stage, the database and the views carry them unchanged. Every spare but the
+flip-flops is also marked dont_touch. The flip-flops are not, because the
+clock-tree builder stops on a dont_touch flop (ODB-0370). No spare lies within
+the SRAMs' 10 um keep-out or in the pin channel, the 20 um band along the
+core's south edge that holds the port buffers and diodes.
+
+The total is 1,045 cells (770 logic cells and 275 tie cells), 2.2% of the
+47,574 standard cells of release 1.0.1 without fill (the kit needs no tap cells). On
+1.0.1's placement the farthest logic cell lay 297 um (Manhattan, centre to
+centre) from the nearest spare of some kind. The plan's bound is 350 um, which
+the spare check holds on the routed layout. On the release 1.1 layout the
+farthest logic cell is a port buffer at the east end of the pin band, 311.6 um
+from the nearest NAND2 (``make spare-check``).
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A change may use Metal1 to TopMetal1 and the vias between them (Via1 to
+TopVia1). Contacts and every layer below them are base layers and stay. A
+spare is taken into use by cutting its inputs from the tie net, wiring them to
+the signals, and wiring its output to the loads. The tie cells then stay in
+place, with fewer loads.
+
+A spare flip-flop is freed by cutting its ``spare_cCC_lo_flopI`` net. Its
+clock is already on a ``core_clk`` leaf. A register of ``ctrl_clk`` or behind
+a clock gate moves ``CLK`` to a leaf net of that clock (a ``clkbuf_leaf_*``
+output) with fewer than eight loads, which adds a pin and a short wire to that
+leaf, so the change is signed off again in every mode. The design resets
+synchronously, so the flip-flop's ``RESET_B`` moves to the cluster's tie-high
+(seven loads, so one more is allowed), and the synchronized reset reaches its
+``D`` through a spare gate. The flip-flop stays off the scan chains, with
+``SCE`` low, unless the change also restitches a chain, and the change lists
+it as untested by scan.
 
 
 Reference model

@@ -210,6 +210,12 @@ if {[llength $chained]} {
 }
 
 repair_timing -hold -hold_margin 0.05
+
+# Capture adds the reset pins' paths through the synchronizer bypass.
+in_mode capture {estimate_parasitics -placement} {
+  report_stage "cts capture"
+  repair_timing -hold -hold_margin 0.05
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # Detailed placement and the placed timing
 source $::env(FLOW_DIR)/load.tcl
-load_stage 3_2_resize.odb
+load_stage 3_3_resize.odb
 
 detailed_placement
 optimize_mirroring

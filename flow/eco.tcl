@@ -77,10 +77,36 @@ for {set change -3} {$change <= 3} {incr change} {
 }
 puts [format "eco: ctrl_clk trails core_clk by %.3f ns slow, %.3f ns fast; %d delay buffers of %.3f / %.3f ns; change %+d" \
   [dict get $gaps slow] [dict get $gaps fast] [llength $chain] [dict get $steps slow] [dict get $steps fast] $best_change]
+# The nets around each delay buffer lose their wires and are routed again.
+# remove_buffers stopped here on the incremental router (GRT-0703, run r10), so a
+# buffer is taken out by moving its loads to its input net in the database.
+proc unroute_around {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 if {$best_change < 0} {
-  remove_buffers {*}[lmap inst [lrange $chain end+[expr {$best_change + 1}] end] {$inst getName}]
+  foreach inst [lrange $chain end+[expr {$best_change + 1}] end] {
+    unroute_around $inst
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
 } elseif {$best_change > 0} {
   set root [[$block findBTerm ctrl_clk] getNet]
+  foreach inst [delay_chain] {
+    unroute_around $inst
+  }
   for {set step 0} {$step < $best_change} {incr step} {
     set index [expr {[llength $chain] + $step}]
     set first [lindex [lmap inst [delay_chain] {expr {[[$inst findITerm A] getNet] eq $root ? $inst : [continue]}}] 0]
@@ -94,7 +120,24 @@ if {$best_change < 0} {
 # Sizing and hold buffers only: new setup buffers on a routed block cost more
 # rerouting than they gain.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence unbuffer,sizeup,swap
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.08
+
+# Hold paths lost 0.04 to 0.05 ns from here to the extracted layout in run r10, so
+# the margin is 0.08 ns. Paths launched by ctrl_clk get 0.09, because the clock
+# balance above moves ctrl_clk by 0.054 ns at fast and its root net is only an
+# estimate until it is routed again. The false path scopes this one repair to them
+# and is taken off at once; the constraints have no such exception.
+set_false_path -hold -from [get_clocks core_clk]
+repair_timing -hold -hold_margin 0.09
+unset_path_exceptions -hold -from [get_clocks core_clk]
+
+in_mode capture {
+  read_spef -corner slow $build/5_2_route_slow.spef
+  read_spef -corner fast $build/5_2_route_fast.spef
+} {
+  report_stage "eco capture before"
+  repair_timing -hold -hold_margin 0.08
+}
 
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
@@ -112,7 +155,7 @@ foreach inst $locked {
 }
 
 # Wires go on every net whose pins changed, or whose cells changed or moved.
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -129,16 +172,30 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    lappend rerouted [$net getName]
   }
 }
-puts "eco: $rerouted nets rerouted"
+puts "eco: [llength $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $build/5_3_congestion.rpt
 
 # Diodes go in ahead of the router, which then routes the changed nets and works
 # on from the previous stage's violations. Rerouted long nets can break the
 # antenna rule again, so each round checks the routed wires and repairs once more.
 repair_antennas sg13g2_antennanp -iterations 1
+
+# The antenna repair leaves wires of global-route segments on the changed nets,
+# and the detailed router takes them as routed. In run r10 ctrl_clk stayed open
+# that way, and with more hold buffers a scan pin lost its access point (DRT-1231);
+# both went away once the changed nets went to the router without wires.
+set cleared 0
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: $cleared wires of changed nets cleared ahead of the router"
 detailed_route -output_drc $build/5_3_route_drc.rpt -output_maze $build/5_3_maze.log -verbose 1 \
   -droute_end_iter 6
 for {set round 1} {$round <= 3} {incr round} {

@@ -4,9 +4,9 @@ source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
 load_stage 5_3_eco.odb
 
-# The routing keep-outs over the SRAMs have served their purpose
+# The routing keep-outs over the SRAMs and the pins have served their purpose
 foreach obstruction [[ord::get_db_block] getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal4"} {
+  if {[[[$obstruction getBBox] getTechLayer] getName] in {Metal3 Metal4}} {
     odb::dbObstruction_destroy $obstruction
   }
 }
@@ -40,3 +40,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/fi
 # functional mode holds it at 0, and with it so held the two figures must agree.
 set_case_analysis 0 [get_ports scan_en]
 report_stage "final, scan_en held"
+
+# Scan shift and capture on the same wires
+foreach mode {shift capture} {
+  in_mode $mode {
+    read_spef -corner slow $build/final_slow.spef
+    read_spef -corner fast $build/final_fast.spef
+  } {
+    report_stage "final $mode"
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -scenes fast \
+      -digits 3 > $build/final_hold_$mode.rpt
+  }
+}

@@ -27,6 +27,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Metal3 keep-out over the signal pins
+# A chip route must be able to drop a via onto any pin, so no wire of the block
+# may pass over one on Metal3 within a Via2 pad and Metal3's spacing (0.775 um).
+# In run r10 a Metal3 wire passed over res_tdata[4]. Finish removes the keep-outs.
+set metal3 [[ord::get_db_tech] findLayer Metal3]
+set via_room [ord::microns_to_dbu 0.775]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      odb::dbObstruction_create $block $metal3 [expr {[$box xMin] - $via_room}] [expr {[$box yMin] - $via_room}] \
+        [expr {[$box xMax] + $via_room}] [expr {[$box yMax] + $via_room}]
+    }
+  }
+}
+
 # The clock inputs get their diodes now that the trees are built
 add_input_diodes [clock_ports] 1
 detailed_placement

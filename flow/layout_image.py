@@ -23,6 +23,8 @@ OTHER_UNIT = len(UNITS)
 OTHER_COLOR = 0x404040
 NO_UNIT_COLOR = 0xc4c4c4
 PATH_COLOR = 0xe00000
+SPARE_COLOR = 0xff3000
+SPARE_CLUSTER = re.compile(r"spare_c(\d+)_")
 
 SRAM_NAMES = [
     (re.compile(r"u_basis_memory\.g_component\[(\d+)\]\.u_sram\.u_macro"), "basis {}"),
@@ -378,6 +380,8 @@ bar_layer = new_layer(0x1b3a8a)
 sram_edge_layer = new_layer(0x000000, fill=False, width=2)
 io_layer = new_layer(0x303030)
 path_layer = new_layer(PATH_COLOR, width=2)
+spare_layer = new_layer(SPARE_COLOR)
+spare_ring_layer = new_layer(SPARE_COLOR, fill=False, width=2)
 backing_layer = new_layer(0xffffff)
 text_layer = new_layer(0x000000)
 path_text_layer = new_layer(PATH_COLOR)
@@ -404,6 +408,7 @@ centres = {}
 outlines = {}
 srams = []
 fillers = 0
+spare_boxes = {}
 NO_UNIT = OTHER_UNIT + 1
 counts = np.zeros(NO_UNIT + 1, dtype=np.int64)
 for i, name in enumerate(design.names):
@@ -424,6 +429,11 @@ for i, name in enumerate(design.names):
         continue
     # Cells grow by half a pixel so that a filled row reads as filled at this scale
     box = box.enlarged(0.5 * scale, 0.5 * scale)
+    cluster = SPARE_CLUSTER.match(name)
+    if cluster:
+        spare_layer.insert(box)
+        spare_boxes[cluster.group(1)] = spare_boxes.get(cluster.group(1), pya.DBox()) + box
+        continue
     unit = units[i]
     counts[unit if unit >= 0 else NO_UNIT] += 1
     if unit < 0:
@@ -432,6 +442,10 @@ for i, name in enumerate(design.names):
         other_layer.insert(box)
     else:
         unit_layers[unit].insert(box)
+
+# Spare clusters ringed, so that they read at the picture's scale
+for box in spare_boxes.values():
+    spare_ring_layer.insert(box.enlarged(6 * scale, 6 * scale))
 
 for name, macro, trans, box in srams:
     sram_layer.insert(box)
@@ -509,6 +523,9 @@ entries = [(unit_layers[i], f"{unit} ({counts[i]})") for i, (unit, _) in enumera
 if counts[OTHER_UNIT]:
     entries.append((other_layer, f"other units ({counts[OTHER_UNIT]})"))
 entries.append((no_unit_layer, f"no unit found ({counts[NO_UNIT]})"))
+if spare_boxes:
+    spares = sum(1 for name in design.names if SPARE_CLUSTER.match(name))
+    entries.append((spare_layer, f"spare cells ({spares} in {len(spare_boxes)} clusters)"))
 entries.append((sram_layer, "SRAM"))
 entries.append((bar_layer, "SRAM pin edge"))
 entries.append((io_layer, "I/O pin"))

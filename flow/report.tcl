@@ -50,3 +50,21 @@ proc report_clock_arrivals {stage} {
     }
   }
 }
+
+# Another mode's constraints for the length of a script, then the flow's again. The
+# parasitics are read or estimated afresh after each switch, because the SDC's loads
+# are timed wrongly until they are.
+proc in_mode {mode parasitics script} {
+  sta::redirect_string_begin
+  read_sdc $::env(FLOW_DIR)/../constraints/$mode.sdc
+  set messages [sta::redirect_string_end]
+  if {[regexp -nocase {not found|no match} $messages]} {
+    puts -nonewline $messages
+    error "constraints of $mode name an object that does not exist"
+  }
+  set_corner_rc
+  uplevel 1 $parasitics
+  uplevel 1 $script
+  read_constraints
+  uplevel 1 $parasitics
+}

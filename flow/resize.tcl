@@ -1,6 +1,6 @@
 # Port buffers and diodes, SRAM pin buffers, electrical repair and setup repair
 source $::env(FLOW_DIR)/load.tcl
-load_stage 3_1_global_place.odb
+load_stage 3_2_spares.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 estimate_parasitics -placement
@@ -66,4 +66,4 @@ fence_new_cells
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_design_area
-save_stage 3_2_resize.odb
+save_stage 3_3_resize.odb

@@ -48,6 +48,10 @@ for layer, datatype in ((134, 0), (133, 0)):
         print(f"stream: shapes on layer {layer}/{datatype}")
         errors += 1
 
-result.write(gds)
+# Zero dates, so that two builds of one layout give the same file
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+result.write(gds, save_options)
 print(f"stream: {gds}, {result.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

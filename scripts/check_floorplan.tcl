@@ -293,7 +293,8 @@ proc driver_port {net {through {A}}} {
 check "scan chains" {
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    # Spare flops stay off the chains by plan
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

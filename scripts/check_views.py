@@ -12,7 +12,7 @@ import traceback
 from pathlib import Path
 
 SPEF_SCALE = {"slow": "1.12", "typ": "1", "fast": "0.88"}
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 GROUPS = ("files", "lef", "gds", "pins", "spef", "liberty", "sdc", "netlist")
 OBSTRUCTION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}

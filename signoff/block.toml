@@ -23,6 +23,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -43,6 +47,12 @@ scheme = "reset"
 from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["func"]
 reason = "each reset pin is sampled by a two-flop synchronizer on its own clock, which resets its domain synchronously"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["capture"]
+reason = "in scan capture the test mode bypasses both synchronizers, so each reset pin is data from the tester on its own clock, reaching every flop's synchronous reset directly; capture.sdc times it with the tester's 10 ns budget"
 
 # Structure
 [[allow]]
@@ -157,7 +167,31 @@ name = "one_obstruction_lef"
 build = "openroad -no_init -no_splash -exit tests/faults/one_obstruction_lef.tcl"
 command = "make chip-trial"
 says = "CHIP TRIAL FAIL: 194 nets route within spacing of a block obstruction"
-needs = ["build/flow/final.odb", "build/flow/views/ttp.lef", "build/flow/views/ttp_pins.txt", "build/flow/views/ttp.v", "build/flow/views/ttp_slow.lib", "build/flow/views/ttp_fast.lib", "build/flow/views/ttp_slow.spef", "build/flow/views/ttp_fast.spef", "build/flow/views/ttp_func.sdc", "build/flow/views/ttp_shift.sdc"]
+needs = ["build/flow/final.odb", "build/flow/views/ttp.lef", "build/flow/views/ttp_pins.txt", "build/flow/views/ttp.v", "build/flow/views/ttp_slow.lib", "build/flow/views/ttp_fast.lib", "build/flow/views/ttp_slow.spef", "build/flow/views/ttp_fast.spef", "build/flow/views/ttp_func.sdc", "build/flow/views/ttp_shift.sdc", "build/flow/views/ttp_capture.sdc"]
+
+# A spare NAND2 input moved from its tie onto a signal of the logic
+[[fault]]
+name = "spare_input_on_signal"
+build = "python3 tests/faults/damage_spares.py build/flow/final.def build/flow/final.def --tie-to-signal"
+command = "python3 scripts/check_spares.py --def build/flow/final.def --out build/checks/spares"
+says = "FAIL inputs tied: on a functional net"
+needs = ["build/flow/final.def"]
+
+# A spare MUX2 select left on no net
+[[fault]]
+name = "spare_input_floating"
+build = "python3 tests/faults/damage_spares.py build/flow/final.def build/flow/final.def --floating"
+command = "python3 scripts/check_spares.py --def build/flow/final.def --out build/checks/spares"
+says = "FAIL inputs tied: S floating"
+needs = ["build/flow/final.def"]
+
+# Cluster 30 missing
+[[fault]]
+name = "spare_cluster_missing"
+build = "python3 tests/faults/damage_spares.py build/flow/final.def build/flow/final.def --drop-cluster"
+command = "python3 scripts/check_spares.py --def build/flow/final.def --out build/checks/spares"
+says = "FAIL clusters: cluster 30 has no cells"
+needs = ["build/flow/final.def"]
 
 # The design's bench with a probe bound into the reconstruction, which checks the 7-cycle
 # coefficient latency of every line. The probe reaches inside the design, which the design's

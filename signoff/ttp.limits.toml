@@ -1,5 +1,6 @@
 # Timing-tool processor: the specification's limits for the flat block ttp.
-# Functional mode at 117 MHz (core) and 58.5 MHz (control), scan shift at 25 MHz.
+# Functional mode at 117 MHz (core) and 58.5 MHz (control); scan shift and scan
+# capture at 25 MHz from the tester.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -52,6 +53,19 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.5]
 
+# Clocks, scan capture (scan_mode = 1, scan_en = 0): both clocks in phase from the tester
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["ctrl_clk"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.5]
+
 # Pixel stream from the front-end ADCs beside the block
 [[timing.port]]
 name = ["px_*"]
@@ -79,10 +93,10 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# Every port in scan shift, from the tester
+# Every port in scan shift and scan capture, from the tester
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 

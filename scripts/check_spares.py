@@ -1,0 +1,663 @@
+#!/usr/bin/env python3
+"""Checks the spare cells of a placed or routed DEF against the spare plan."""
+
+import argparse
+import math
+import os
+import re
+import sys
+import traceback
+from pathlib import Path
+
+# Most inputs that one tie cell may drive, the kit's fanout limit
+MAX_TIE_LOADS = 8
+# Keep-out around every SRAM, um
+SRAM_HALO_UM = 10.0
+# Band along the core's south edge that holds the port buffers and diodes, um
+PIN_CHANNEL_UM = 20.0
+# Farthest a cluster's cell centre may lie from the plan's centre, um
+CLUSTER_RADIUS_UM = 60.0
+
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+DEFAULT_LEFS = [
+    f"{FLOW_HOME}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+    *(f"{PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{sram}.lef"
+      for sram in ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist")),
+]
+
+TIE_MASTERS = {"sg13g2_tiehi": "hi", "sg13g2_tielo": "lo"}
+NOT_LOGIC = re.compile(r"sg13g2_(fill|decap)_\w+$|sg13g2_antennanp$")
+SPARE_NAME = re.compile(r"spare_c(\d+)_(.+)_([^_]+)$")
+CLOCK_PIN = "CLK"
+# Spare flops are leaves of this clock, reached through clock buffers and no gate
+SPARE_CLOCK = "core_clk"
+CLOCK_PASSING = re.compile(r"sg13g2_(buf|inv)_\d+$")
+SCAN_PINS = ("SCD", "SCE", "Q")
+SHOWN = 4
+
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)([^;]*);")
+PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER|UNPLACED)\b(?:\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?")
+NET_OPTION = re.compile(r"\s\+\s")
+NET_USE = re.compile(r"\+\s*USE\s+(\w+)")
+
+
+class ReadError(Exception):
+    pass
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
+
+
+def listed(items, total=None):
+    total = len(items) if total is None else total
+    text = "; ".join(items[:SHOWN])
+    return text + (f"; and {total - SHOWN} more" if total > SHOWN else "")
+
+
+def grouped(problems):
+    """Problems as (cause, text) pairs, summed up by cause so that a rare one is not hidden."""
+    causes = {}
+    for cause, text in problems:
+        causes.setdefault(cause, []).append(text)
+    parts = []
+    for cause, texts in causes.items():
+        more = f" and {len(texts) - 2} more" if len(texts) > 2 else ""
+        parts.append(f"{cause}: {len(texts)} ({', '.join(texts[:2])}{more})")
+    return "; ".join(parts)
+
+
+# Readers
+
+def read_plan(path):
+    kinds, clusters, bound = [], {}, None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        try:
+            if words[0] == "kind" and len(words) == 5 and words[4] in ("hi", "lo"):
+                kinds.append({"name": words[1], "master": words[2], "count": int(words[3]), "tie": words[4]})
+            elif words[0] == "bound" and len(words) == 2 and bound is None:
+                bound = float(words[1])
+            elif words[0] == "cluster" and len(words) == 4 and words[1].isdigit() and words[1] not in clusters:
+                clusters[words[1]] = (float(words[2]), float(words[3]))
+            else:
+                raise ValueError
+        except ValueError:
+            raise ReadError(f"{path} line {number} is not understood: {line.strip()}") from None
+    if not kinds or not clusters or bound is None:
+        raise ReadError(f"{path} needs kinds, clusters and a bound")
+    if len({kind["name"] for kind in kinds}) != len(kinds):
+        raise ReadError(f"{path} names a kind twice")
+    return kinds, clusters, bound
+
+
+def read_lefs(paths):
+    masters = {}
+    for path in paths:
+        macro = pin = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == "MACRO" and len(words) > 1:
+                macro_name, pin = words[1], None
+                macro = masters[macro_name] = {"class": "", "size": None, "pins": {}}
+            elif macro is None:
+                continue
+            elif key == "PIN" and len(words) > 1:
+                pin_name = words[1]
+                pin = macro["pins"][pin_name] = {"direction": "INPUT", "use": "SIGNAL"}
+            elif key == "END" and len(words) > 1:
+                if pin is not None and words[1] == pin_name:
+                    pin = None
+                elif words[1] == macro_name:
+                    macro = None
+            elif pin is not None:
+                if key in ("DIRECTION", "USE") and len(words) > 1:
+                    pin[key.lower()] = words[1]
+            elif key == "CLASS":
+                macro["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif key == "SIZE" and len(words) >= 4:
+                macro["size"] = (float(words[1]), float(words[3]))
+    for name, macro in masters.items():
+        if macro["size"] is None:
+            raise ReadError(f"LEF macro {name} has no SIZE")
+    return masters
+
+
+def section(text, name):
+    start = text.find(f"\n{name} ")
+    if start < 0:
+        raise ReadError(f"no {name} section")
+    header = re.match(rf"\n{name}\s+(\d+)\s*;", text[start:start + 100])
+    if not header:
+        raise ReadError(f"unreadable {name} header")
+    end = text.find(f"\nEND {name}", start)
+    if end < 0:
+        raise ReadError(f"{name} section has no END")
+    return int(header.group(1)), text[start + header.end():end]
+
+
+class Layout:
+    """The components, rows and nets of one DEF."""
+
+    def __init__(self, path, masters):
+        text = Path(path).read_text()
+        components = text.find("\nCOMPONENTS ")
+        if components < 0:
+            raise ReadError("no COMPONENTS section")
+        head = text[:components]
+        units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", head, re.M)
+        if not units:
+            raise ReadError("no UNITS DISTANCE line")
+        self.units = int(units.group(1))
+        rows = [int(y) for y in re.findall(r"^\s*ROW\s+\S+\s+\S+\s+-?\d+\s+(-?\d+)", head, re.M)]
+        if not rows:
+            raise ReadError("no ROW lines")
+        self.core_bottom = min(rows)
+
+        count, body = section(text, "COMPONENTS")
+        self.components = {}
+        unknown = {}
+        for match in COMPONENT.finditer(body):
+            name, master = unescape(match.group(1)), match.group(2)
+            placement = PLACEMENT.search(match.group(3))
+            if master not in masters:
+                unknown[master] = unknown.get(master, 0) + 1
+                continue
+            status, x, y, orient = placement.groups() if placement else ("UNPLACED", None, None, None)
+            if status != "UNPLACED" and x is None:
+                raise ReadError(f"component {name} is {status} without a location")
+            width, height = (round(size * self.units) for size in masters[master]["size"])
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            box = (int(x), int(y), int(x) + width, int(y) + height) if x is not None else None
+            self.components[name] = (master, status, box)
+        if unknown:
+            raise ReadError("unknown masters " + ", ".join(f"{m} ({n})" for m, n in sorted(unknown.items())))
+        if not self.components:
+            raise ReadError("no components")
+        if len(self.components) != count:
+            raise ReadError(f"COMPONENTS says {count} and lists {len(self.components)}")
+
+        # The routing of a net follows its first option, so only the text ahead of it is split.
+        count, body = section(text, "NETS")
+        del text
+        self.nets = {}
+        self.net_of = {}
+        self.doubled = []
+        for statement in body.split(";"):
+            option = NET_OPTION.search(statement)
+            words = (statement[:option.start()] if option else statement).split()
+            if not words:
+                continue
+            if words[0] != "-" or len(words) < 2 or (len(words) - 2) % 4:
+                raise ReadError(f"unreadable net statement: {' '.join(words[:8])}")
+            net = unescape(words[1])
+            use = NET_USE.search(statement, option.start(), option.start() + 400) if option else None
+            pins = []
+            for index in range(2, len(words), 4):
+                if words[index] != "(" or words[index + 3] != ")":
+                    raise ReadError(f"unreadable connection in net {net}")
+                pins.append((unescape(words[index + 1]), words[index + 2]))
+            supply = use is not None and use.group(1) in ("POWER", "GROUND")
+            self.nets[net] = (pins, supply)
+            if supply:
+                continue
+            for pin in pins:
+                if pin[0] == "PIN":
+                    continue
+                if pin in self.net_of:
+                    self.doubled.append(f"{pin[0]} {pin[1]} on {self.net_of[pin]} and {net}")
+                self.net_of[pin] = net
+        if len(self.nets) != count:
+            raise ReadError(f"NETS says {count} and lists {len(self.nets)}")
+
+
+# Spares
+
+class Spare:
+    def __init__(self, name, master, status, box, cluster, role, polarity=None):
+        self.name, self.master, self.status, self.box = name, master, status, box
+        self.cluster, self.role, self.polarity = cluster, role, polarity
+
+    def centre(self):
+        return ((self.box[0] + self.box[2]) / 2, (self.box[1] + self.box[3]) / 2)
+
+
+class Check:
+    def __init__(self, layout, masters, kinds, clusters, bound):
+        self.layout, self.masters = layout, masters
+        self.kinds = {kind["name"]: kind for kind in kinds}
+        self.clusters, self.bound = clusters, bound
+        self.um = 1.0 / layout.units
+        self.lines, self.details = [], []
+
+        self.spares, self.strays = {}, []
+        for name, (master, status, box) in layout.components.items():
+            if not name.startswith("spare_"):
+                continue
+            match = SPARE_NAME.match(name)
+            if match and match.group(2) in self.kinds and match.group(3).isdigit():
+                role = match.group(2)
+                polarity = self.kinds[role]["tie"]
+            elif match and match.group(2) in ("tiehi", "tielo"):
+                role = "tie"
+                polarity = TIE_MASTERS.get(master)
+            else:
+                self.strays.append(name)
+                continue
+            self.spares[name] = Spare(name, master, status, box, match.group(1), role, polarity)
+        self.gates = [spare for spare in self.spares.values() if spare.role != "tie"]
+        self.ties = [spare for spare in self.spares.values() if spare.role == "tie"]
+
+    def pins(self, master, direction):
+        return [name for name, pin in self.masters[master]["pins"].items()
+                if pin["direction"] == direction and pin["use"] not in ("POWER", "GROUND")]
+
+    def is_flop(self, spare):
+        return CLOCK_PIN in self.pins(spare.master, "INPUT")
+
+    def placed(self, name):
+        return self.layout.components[name][1] in ("PLACED", "FIXED", "COVER")
+
+    def result(self, item, passed, text, details=()):
+        line = f"{'PASS' if passed else 'FAIL'} {item}: {text}"
+        print(line, flush=True)
+        self.lines.append(line)
+        if details:
+            self.details.append((item, list(details)))
+        return passed
+
+    def run(self, item, function):
+        try:
+            return function()
+        except Exception as error:
+            where = [frame for frame in traceback.extract_tb(error.__traceback__) if frame.filename == __file__]
+            return self.result(item, False, f"could not check ({type(error).__name__}: {error}, "
+                                            f"line {where[-1].lineno if where else '?'})")
+
+    def need_spares(self, item):
+        if not self.gates:
+            self.result(item, False, "the layout holds no spare cells")
+            return False
+        return True
+
+    def count(self):
+        problems, figures, short = [], [], False
+        clusters = len(self.clusters)
+        inputs = {"hi": 0, "lo": 0}
+        flop_ties = {"hi": 0, "lo": 0}
+        for kind in self.kinds.values():
+            found = [spare for spare in self.gates if spare.role == kind["name"]]
+            expected = clusters * kind["count"]
+            figures.append(f"{kind['name']} {len(found)}/{expected}")
+            short |= len(found) != expected
+            wrong = sorted(spare.name for spare in found if spare.master != kind["master"])
+            if wrong:
+                problems.append(f"{len(wrong)} {kind['name']} not {kind['master']} ({wrong[0]} is "
+                                f"{self.spares[wrong[0]].master})")
+            if kind["master"] not in self.masters:
+                raise ReadError(f"plan master {kind['master']} is in no LEF")
+            input_pins = self.pins(kind["master"], "INPUT")
+            if CLOCK_PIN in input_pins:
+                flop_ties[kind["tie"]] += kind["count"]
+            else:
+                inputs[kind["tie"]] += kind["count"] * len(input_pins)
+
+        # Each flip-flop has a tie cell of its own, so that it can be freed by cutting one net.
+        for polarity in ("hi", "lo"):
+            per_cluster = math.ceil(inputs[polarity] / MAX_TIE_LOADS) + flop_ties[polarity]
+            found = [spare for spare in self.ties if spare.polarity == polarity]
+            figures.append(f"tie{polarity} {len(found)}/{clusters * per_cluster}")
+            short |= len(found) != clusters * per_cluster
+        wrong_ties = [spare.name for spare in self.ties if spare.polarity is None
+                      or f"tie{spare.polarity}" != spare.name.split("_")[2]]
+        if wrong_ties:
+            problems.append(f"tie cells of the wrong master: {listed(sorted(wrong_ties))}")
+
+        others = sum(1 for name, (master, _, _) in self.layout.components.items()
+                     if not name.startswith("spare_") and self.placed(name)
+                     and self.masters[master]["class"].startswith("CORE") and not NOT_LOGIC.match(master))
+        total = len(self.spares)
+        share = 100.0 * total / others if others else 0.0
+        text = (f"found/plan {', '.join(figures)}; {total} spare cells ({len(self.gates)} gates and flip-flops, "
+                f"{len(self.ties)} ties), {share:.2f}% of the {others} other standard cells "
+                f"(fill, decap and antenna diodes aside)")
+        if problems:
+            text = f"{listed(problems)}; {text}"
+        return self.result("count", not problems and not short and total > 0, text, problems)
+
+    def cluster_layout(self):
+        if not self.need_spares("clusters"):
+            return False
+        problems = []
+        members = {}
+        for spare in self.spares.values():
+            members.setdefault(spare.cluster, []).append(spare)
+        for number in self.clusters:
+            names = {spare.name for spare in members.get(number, [])}
+            missing = [f"spare_c{number}_{kind['name']}_{index}" for kind in self.kinds.values()
+                       for index in range(kind["count"]) if f"spare_c{number}_{kind['name']}_{index}" not in names]
+            for polarity in ("hi", "lo"):
+                if not any(spare.role == "tie" and spare.polarity == polarity for spare in members.get(number, [])):
+                    missing.append(f"a tie{polarity}")
+            if number not in members:
+                problems.append(f"cluster {number} has no cells")
+            elif missing:
+                problems.append(f"cluster {number} lacks {', '.join(missing)}")
+        for number in sorted(set(members) - set(self.clusters)):
+            problems.append(f"cluster {number} is not in the plan ({len(members[number])} cells)")
+        if self.strays:
+            strays = ", ".join(sorted(self.strays)[:SHOWN])
+            problems.append(f"{len(self.strays)} spare_ cells of no known kind: {strays}")
+        loose = sorted(spare.name for spare in self.spares.values() if spare.status != "FIXED")
+        if loose:
+            problems.append(f"{len(loose)} spares not FIXED: {', '.join(loose[:SHOWN])}")
+
+        farthest, farthest_name = 0.0, None
+        for spare in self.spares.values():
+            if spare.cluster not in self.clusters or spare.box is None:
+                continue
+            x, y = spare.centre()
+            centre_x, centre_y = self.clusters[spare.cluster]
+            distance = math.hypot(x * self.um - centre_x, y * self.um - centre_y)
+            if distance > CLUSTER_RADIUS_UM:
+                problems.append(f"{spare.name} is {distance:.1f} um from its cluster's centre")
+            if distance > farthest:
+                farthest, farthest_name = distance, spare.name
+        text = (f"{len(self.clusters)} clusters in the plan, {len(members)} in the layout; farthest cell centre "
+                f"{farthest:.1f} um from its cluster's centre ({farthest_name}, limit {CLUSTER_RADIUS_UM:g} um)")
+        if problems:
+            return self.result("clusters", False, f"{listed(problems)}; {text}", problems)
+        return self.result("clusters", True, f"every cluster complete and every spare FIXED; {text}")
+
+    def describe(self, net):
+        pins, _ = self.layout.nets[net]
+        drivers = [f"{inst} {pin}" for inst, pin in pins if inst != "PIN" and self.direction(inst, pin) == "OUTPUT"]
+        return f"{net}, driven by {', '.join(drivers) or 'nothing'}"
+
+    def direction(self, inst, pin):
+        master = self.layout.components.get(inst, (None,))[0]
+        if master is None or pin not in self.masters[master]["pins"]:
+            return None
+        return self.masters[master]["pins"][pin]["direction"]
+
+    def tie_net_problem(self, net, spare):
+        """Why a net is not a proper tie net for an input of the spare, as (cause, text), or None."""
+        pins, _ = self.layout.nets[net]
+        drivers, loads = [], []
+        for inst, pin in pins:
+            if inst == "PIN":
+                return "on a block pin's net", f"on {net} with block pin {pin}"
+            other = self.spares.get(inst)
+            if other is None:
+                return "on a functional net", f"on {self.describe(net)}"
+            if other.cluster != spare.cluster:
+                return "on another cluster's net", f"on {net} with {inst} {pin}"
+            (drivers if self.direction(inst, pin) == "OUTPUT" else loads).append((other, pin))
+        if len(drivers) != 1 or drivers[0][0].role != "tie":
+            names = ", ".join(other.name for other, _ in drivers) or "nothing"
+            return "not driven by one tie cell", f"on {net}, driven by {names}"
+        if drivers[0][0].polarity != spare.polarity:
+            return "tied to the wrong constant", f"on {net}, tied {drivers[0][0].polarity} and not {spare.polarity}"
+        if any(other.role == "tie" for other, _ in loads):
+            return "on a net that loads a tie cell", f"on {net}"
+        return None
+
+    def inputs_tied(self):
+        if not self.need_spares("inputs tied"):
+            return False
+        problems, checked, nets = [], 0, set()
+        for spare in sorted(self.gates, key=lambda spare: spare.name):
+            for pin in sorted(self.pins(spare.master, "INPUT")):
+                if pin == CLOCK_PIN and self.is_flop(spare):
+                    continue
+                checked += 1
+                net = self.layout.net_of.get((spare.name, pin))
+                if net is None:
+                    problems.append((f"{pin} floating", spare.name))
+                    continue
+                problem = self.tie_net_problem(net, spare)
+                if problem:
+                    problems.append((problem[0], f"{spare.name} {pin} {problem[1]}"))
+                nets.add(net)
+
+        fanout = 0
+        for tie in self.ties:
+            for pin in self.pins(tie.master, "OUTPUT"):
+                net = self.layout.net_of.get((tie.name, pin))
+                if net is None:
+                    continue
+                loads = len(self.layout.nets[net][0]) - 1
+                fanout = max(fanout, loads)
+                if loads > MAX_TIE_LOADS:
+                    problems.append((f"tie net over {MAX_TIE_LOADS} loads", f"{net} with {loads}"))
+        if problems:
+            return self.result("inputs tied", False, f"{grouped(problems)}; {checked} inputs checked",
+                               [f"{cause}: {text}" for cause, text in problems])
+        return self.result("inputs tied", True, f"all {checked} inputs of {len(self.gates)} spares on "
+                                                f"{len(nets)} tie nets of their own cluster and polarity; "
+                                                f"at most {fanout} loads per tie (limit {MAX_TIE_LOADS})")
+
+    def clock_problem(self, net):
+        """Why a flop's clock net is not a leaf of the spare clock's tree, or None."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            pins, _ = self.layout.nets[net]
+            if ("PIN", SPARE_CLOCK) in pins:
+                return None
+            if any(inst == "PIN" for inst, _ in pins):
+                return "on a block pin other than " + SPARE_CLOCK
+            drivers = [(inst, pin) for inst, pin in pins if self.direction(inst, pin) == "OUTPUT"]
+            if len(drivers) != 1:
+                return f"on a net with {len(drivers)} drivers"
+            inst, _ = drivers[0]
+            if inst in self.spares:
+                return f"driven by the spare {inst}"
+            master = self.layout.components[inst][0]
+            if not CLOCK_PASSING.match(master):
+                return f"behind {inst} ({master}), which is no clock buffer"
+            net = self.layout.net_of.get((inst, "A"))
+            if net is None:
+                return f"behind {inst}, whose input is open"
+        return "on a loop"
+
+    def outputs_open(self):
+        if not self.need_spares("outputs open"):
+            return False
+        problems, checked, alone = [], 0, 0
+        for spare in sorted(self.gates, key=lambda spare: spare.name):
+            for pin in self.pins(spare.master, "OUTPUT") + self.pins(spare.master, "INOUT"):
+                checked += 1
+                net = self.layout.net_of.get((spare.name, pin))
+                if net is None:
+                    continue
+                if len(self.layout.nets[net][0]) > 1:
+                    problems.append(f"{spare.name} {pin} drives {net} ({len(self.layout.nets[net][0]) - 1} other pins)")
+                else:
+                    alone += 1
+        if problems:
+            return self.result("outputs open", False, f"{len(problems)} of {checked} outputs connected: "
+                                                      f"{listed(problems)}", problems)
+        return self.result("outputs open", True, f"all {checked} outputs open ({checked - alone} on no net, "
+                                                 f"{alone} alone on a net)")
+
+    def clock_and_scan(self):
+        if not self.need_spares("clock and scan"):
+            return False
+        problems = []
+        flops = [spare for spare in sorted(self.gates, key=lambda spare: spare.name) if self.is_flop(spare)]
+        if not flops:
+            problems.append(("flip-flops", "none in the layout"))
+        for flop in flops:
+            net = self.layout.net_of.get((flop.name, CLOCK_PIN))
+            if net is None:
+                problems.append((f"{CLOCK_PIN} floating", flop.name))
+            else:
+                problem = self.clock_problem(net)
+                if problem:
+                    problems.append((f"{CLOCK_PIN} {problem}", f"{flop.name} on {net}"))
+            for pin in SCAN_PINS:
+                net = self.layout.net_of.get((flop.name, pin))
+                if net is None:
+                    continue
+                outside = [f"{inst} {other}" for inst, other in self.layout.nets[net][0]
+                           if inst == "PIN" or inst not in self.spares]
+                if outside:
+                    problems.append((f"{pin} on a functional net", f"{flop.name} {pin} on {net} with {outside[0]}"))
+
+        # Every net that touches a spare, or is named as one, from the nets' side
+        spare_nets = {net for (inst, pin), net in self.layout.net_of.items()
+                      if inst in self.spares and not (pin == CLOCK_PIN and self.is_flop(self.spares[inst]))}
+        spare_nets |= {net for net in self.layout.nets if net.startswith("spare_")}
+        for net in sorted(spare_nets):
+            pins, supply = self.layout.nets[net]
+            outside = [f"{inst} {pin}" for inst, pin in pins if inst == "PIN" or inst not in self.spares]
+            if supply:
+                problems.append(("spare net used as a supply", net))
+            elif outside:
+                more = f" and {len(outside) - 1} more" if len(outside) > 1 else ""
+                problems.append(("spare net joined to the logic", f"{net} with {outside[0]}{more}"))
+        problems += [("pin on two nets", text) for text in self.layout.doubled]
+        text = (f"{len(flops)} flip-flops with {CLOCK_PIN} on {SPARE_CLOCK}'s tree behind no clock gate, and "
+                f"{', '.join(SCAN_PINS)} on no functional net; {len(spare_nets)} spare nets hold no other "
+                f"cell or block pin")
+        if problems:
+            return self.result("clock and scan", False, grouped(problems),
+                               [f"{cause}: {text}" for cause, text in problems])
+        return self.result("clock and scan", True, text)
+
+    def distance(self):
+        if not self.need_spares("distance"):
+            return False
+        logic = []
+        for name, (master, status, box) in self.layout.components.items():
+            if (name in self.spares or name.startswith("spare_") or box is None or not self.placed(name)
+                    or not self.masters[master]["class"].startswith("CORE")
+                    or master in TIE_MASTERS or NOT_LOGIC.match(master)):
+                continue
+            logic.append((name, (box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+        if not logic:
+            return self.result("distance", False, "no logic cells in the layout")
+
+        # Buckets of logic cells, each searched only against the spares that can be nearest to some point in it
+        size = 50.0 * self.layout.units
+        buckets = {}
+        for cell in logic:
+            buckets.setdefault((int(cell[1] // size), int(cell[2] // size)), []).append(cell)
+        worst = {}
+        details = []
+        for kind in self.kinds:
+            spots = [spare.centre() for spare in self.gates if spare.role == kind and spare.box is not None]
+            if not spots:
+                worst[kind] = (math.inf, None)
+                continue
+            farthest, farthest_cell = -1.0, None
+            for (column, row), cells in buckets.items():
+                left, bottom = column * size, row * size
+                right, top = left + size, bottom + size
+                reach = min(max(abs(x - left), abs(x - right)) + max(abs(y - bottom), abs(y - top)) for x, y in spots)
+                near = [(x, y) for x, y in spots
+                        if max(0.0, left - x, x - right) + max(0.0, bottom - y, y - top) <= reach]
+                for cell in cells:
+                    distance = min(abs(cell[1] - x) + abs(cell[2] - y) for x, y in near)
+                    if distance > farthest:
+                        farthest, farthest_cell = distance, cell
+            worst[kind] = (farthest * self.um, farthest_cell)
+            details.append(f"{kind}: {farthest * self.um:.1f} um from {farthest_cell[0]} at "
+                           f"({farthest_cell[1] * self.um:.1f}, {farthest_cell[2] * self.um:.1f}) um")
+
+        missing = [kind for kind, (value, _) in worst.items() if value == math.inf]
+        if missing:
+            return self.result("distance", False, f"no spare of kind {', '.join(missing)}", details)
+        kind = max(worst, key=lambda name: worst[name][0])
+        value, cell = worst[kind]
+        text = (f"farthest of {len(logic)} logic cells is {cell[0]} "
+                f"({self.layout.components[cell[0]][0]}, centre at ({cell[1] * self.um:.1f}, "
+                f"{cell[2] * self.um:.1f}) um), {value:.1f} um from the nearest {kind}; bound {self.bound:g} um")
+        return self.result("distance", value <= self.bound, text, details)
+
+    def keep_outs(self):
+        if not self.need_spares("keep-outs"):
+            return False
+        problems = []
+        srams = [(name, box) for name, (master, _, box) in self.layout.components.items()
+                 if master.startswith("RM_") and box is not None]
+        halo = SRAM_HALO_UM * self.layout.units
+        channel_top = self.layout.core_bottom + PIN_CHANNEL_UM * self.layout.units
+        nearest, nearest_name = math.inf, None
+        lowest, lowest_name = math.inf, None
+        for spare in sorted(self.spares.values(), key=lambda spare: spare.name):
+            if spare.box is None:
+                problems.append(f"{spare.name} is not placed")
+                continue
+            for name, box in srams:
+                # The halo is a rectangle around the macro, so a spare clears it along x or along y.
+                gap = max(box[0] - spare.box[2], spare.box[0] - box[2], box[1] - spare.box[3], spare.box[1] - box[3])
+                if gap < halo:
+                    problems.append(f"{spare.name} is {max(gap, 0) * self.um:.2f} um from {name}")
+                if gap < nearest:
+                    nearest, nearest_name = gap, spare.name
+            if spare.box[1] < channel_top:
+                problems.append(f"{spare.name} starts at y = {spare.box[1] * self.um:.2f} um, in the pin channel")
+            if spare.box[1] < lowest:
+                lowest, lowest_name = spare.box[1], spare.name
+        text = (f"{len(srams)} SRAMs, closest spare {nearest_name} at {nearest * self.um:.2f} um "
+                f"(halo {SRAM_HALO_UM:g} um); lowest spare {lowest_name} from y = {lowest * self.um:.2f} um "
+                f"(channel up to {channel_top * self.um:.2f} um)")
+        if not srams:
+            problems.append("no SRAMs in the layout")
+        if problems:
+            return self.result("keep-outs", False, f"{listed(problems)}; {text}", problems)
+        return self.result("keep-outs", True, text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", default="build/flow/final.def")
+    parser.add_argument("--plan", default="flow/spares.txt")
+    parser.add_argument("--lef", action="append", help="LEF with cell sizes and pins (repeat; default: "
+                                                       "the standard cells and the two SRAMs)")
+    parser.add_argument("--out", default="build/checks/spares")
+    args = parser.parse_args()
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    stage = "plan"
+    try:
+        kinds, clusters, bound = read_plan(args.plan)
+        stage = "LEF"
+        masters = read_lefs(args.lef or DEFAULT_LEFS)
+        stage = "DEF"
+        layout = Layout(args.def_path, masters)
+    except Exception as error:
+        reason = str(error) if isinstance(error, (OSError, ReadError)) else f"{type(error).__name__}: {error}"
+        where = f"{args.def_path}: " if stage == "DEF" and not isinstance(error, OSError) else ""
+        lines = [f"FAIL read {stage}: {where}{reason}", "SPARES FAIL"]
+        print("\n".join(lines))
+        (out / "report.txt").write_text("\n".join(lines) + "\n")
+        return 1
+
+    check = Check(layout, masters, kinds, clusters, bound)
+    items = [("count", check.count), ("clusters", check.cluster_layout), ("inputs tied", check.inputs_tied),
+             ("outputs open", check.outputs_open), ("clock and scan", check.clock_and_scan),
+             ("distance", check.distance), ("keep-outs", check.keep_outs)]
+    passed = all([check.run(item, function) for item, function in items])
+    verdict = "SPARES PASS" if passed else "SPARES FAIL"
+    print(verdict)
+
+    report = [f"Spare check of {args.def_path} against {args.plan}", ""] + check.lines + [verdict]
+    for item, details in check.details:
+        report += ["", f"{item}:"] + [f"  {detail}" for detail in details]
+    (out / "report.txt").write_text("\n".join(report) + "\n")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
