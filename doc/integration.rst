@@ -14,11 +14,11 @@ them.
 The corners named below are slow (1.08 V, 125 C, maximum RC), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Timing includes 5% OCV.
 
-The figures of these notes come from release 1.0.1, commit bf1c852. ``make
-views-check``, ``make chip-trial`` and ``make scan-shift`` are those of the
-clean-checkout ``make signoff`` of the release. ``make clock-report`` and
-``make ir-feeds`` ran on a working build of the same commit, whose GDS equals
-the release build's apart from the stream's dates.
+The figures of these notes come from release 1.1, commit ee344d9. ``make
+views-check``, ``make chip-trial``, ``make clock-report`` and ``make
+ir-feeds`` ran on the working build of that flow, whose GDS has the same
+sha256 as the clean-checkout release build's, and ``make scan-shift`` and
+sign-off's figures are those of the release build.
 
 
 Clocks
@@ -34,9 +34,9 @@ The rising edges of the two clocks must reach the block's clock pins within
 0.2 ns of each other at every corner. The constraints add this 0.2 ns to the
 uncertainty of the paths between the clocks and allow nothing more. A larger
 offset shows up first as hold violations on short paths from one domain to the
-other. Inside the block ``ctrl_clk`` is balanced to ``core_clk``. On the 1.0.1
+other. Inside the block ``ctrl_clk`` is balanced to ``core_clk``. On the 1.1
 build (``make clock-report``) the mean arrival at the registers of ``core_clk`` minus that of ``ctrl_clk`` was
--0.004 ns (slow), 0.022 ns (typical) and 0.024 ns (fast), so the offset at the
+-0.039 ns (slow), 0.003 ns (typical) and 0.011 ns (fast), so the offset at the
 pins is in effect the offset at the registers.
 
 Insertion delay
@@ -49,11 +49,12 @@ time as the backbone's registers. The port budgets count from that edge. If
 the chip balances only to the pins, the backbone's short paths into the block
 will fail hold by about the insertion delay.
 
-The table is ``make clock-report`` on the 1.0.1 build, on the extracted
+The table is ``make clock-report`` on the 1.1 build, on the extracted
 parasitics scaled per corner as in sign-off. It counts the registers only. The SRAM clock pins
-are fed earlier on purpose and need nothing from the chip.
+are fed earlier on purpose and need nothing from the chip. The 3,044 registers
+of ``core_clk`` include the 110 spare flip-flops.
 
-.. list-table:: Clock arrival at the registers, release 1.0.1 (ns)
+.. list-table:: Clock arrival at the registers, release 1.1 (ns)
    :header-rows: 1
 
    * - Corner
@@ -64,40 +65,40 @@ are fed earlier on purpose and need nothing from the chip.
      - Max
    * - slow
      - ``core_clk``
-     - 2,934
-     - 2.037
-     - 2.256
-     - 2.451
+     - 3,044
+     - 2.032
+     - 2.243
+     - 2.481
    * - slow
      - ``ctrl_clk``
      - 141
-     - 2.253
-     - 2.260
-     - 2.271
+     - 2.275
+     - 2.282
+     - 2.292
    * - typical
      - ``core_clk``
-     - 2,934
+     - 3,044
      - 1.293
-     - 1.426
-     - 1.530
+     - 1.419
+     - 1.548
    * - typical
      - ``ctrl_clk``
      - 141
-     - 1.396
-     - 1.404
-     - 1.413
+     - 1.410
+     - 1.416
+     - 1.424
    * - fast
      - ``core_clk``
-     - 2,934
-     - 0.884
-     - 0.973
+     - 3,044
+     - 0.887
+     - 0.967
      - 1.037
    * - fast
      - ``ctrl_clk``
      - 141
-     - 0.941
-     - 0.948
-     - 0.957
+     - 0.949
+     - 0.955
+     - 0.962
 
 The Liberty models carry the insertion delay of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for the chip's clock
@@ -214,7 +215,7 @@ north to south over the whole height of the die, with VDD and VSS alternating
 The block uses nothing on TopMetal2, so the chip's grid is free to run across
 it.
 
-.. list-table:: TopMetal1 supply straps, abstract LEF of release 1.0.1 (x of the strap centre)
+.. list-table:: TopMetal1 supply straps, abstract LEF of release 1.1 (x of the strap centre)
    :header-rows: 1
 
    * - Net
@@ -241,31 +242,32 @@ That gives 7 VDD rows and 6 VSS rows, or 168 VDD and 150 VSS feed points, and
 sign-off's IR check feeds the block at exactly these points. A finer grid can
 only help. A coarser one must be checked again, because the drop grows with
 the pitch, as the table shows. Each row is sign-off's ``ir`` check alone on the
-1.0.1 build, run by ``make ir-feeds`` with that feed. The 600 um grid puts VDD
+1.1 build, run by ``make ir-feeds`` with that feed. The 600 um grid puts VDD
 at 150 um and VSS at 450 um above the south edge (48 and 50 feed points).
 
-.. list-table:: Static IR drop with different feeds, release 1.0.1 (``make ir-feeds``)
+.. list-table:: Static IR drop with different feeds, release 1.1 (``make ir-feeds``)
    :header-rows: 1
 
    * - Feed
      - VDD
      - VSS
    * - TopMetal2 crossings, each net every 200 um
-     - 0.055% (0.655 mV)
-     - 0.049% (0.584 mV)
+     - 0.069% (0.822 mV)
+     - 0.065% (0.781 mV)
    * - every strap fed along its whole length
-     - 0.052% (0.624 mV)
-     - 0.048% (0.575 mV)
+     - 0.066% (0.788 mV)
+     - 0.065% (0.777 mV)
    * - TopMetal2 crossings, each net every 600 um
-     - 0.072% (0.860 mV)
-     - 0.116% (1.390 mV)
+     - 0.086% (1.03 mV)
+     - 0.113% (1.35 mV)
 
 The static IR budget is 3% per rail (36 mV at 1.2 V). The block's part, from
 its TopMetal1 straps down to the cells with the 200 um feed above, is the
 first row, which the release sign-off run gives as well. What is left of the
 3% is the chip's share for its grid down to the block's straps. Sign-off gives
-the block's power as 34.8 mW in the release run, from the sustained
-workload.
+the block's power as 36.0 mW in the release run, from the sustained
+workload, with 1.3 mW of it for the spare flip-flops' clocks (see Spare
+cells).
 
 
 Placement and keep-outs
@@ -280,7 +282,7 @@ and on Metal3 the obstruction also leaves 0.775 um around each signal pin for
 a via. On TopMetal1 the 49 supply straps stand in 1.64 um gaps of the
 obstruction. The 9.6 um strips at the west and east ends of the die are not
 obstructed and hold no metal. Only the wells at the row ends reach 0.24 um into
-them. These figures come from the abstract LEF of release 1.0.1, its check
+them. These figures come from the abstract LEF of release 1.1, its check
 against ``final.gds`` (see Hand-off views) and the GDS itself. The chip-level trial of run r08 placed
 the block 50.4 um above a row of chip pins. With its south edge inside a
 global-routing cell (40.32 um, against the router's 7.2 um cells) the global
@@ -292,7 +294,8 @@ Pin order
 =========
 
 The 194 signal pins lie on Metal2 along the south edge at a 9.12 um pitch,
-from x = 14.40 to 1774.56 um (abstract LEF of release 1.0.1). Each pin is 0.2 um wide and reaches 1 um into
+from x = 14.40 to 1774.56 um (abstract LEF of release 1.1, with every pin
+shape and strap as in release 1.0.1). Each pin is 0.2 um wide and reaches 1 um into
 the block. No pins are on the north, west or east edges. From west to east
 the groups are:
 
@@ -348,11 +351,12 @@ line n+1 must therefore have its write response before line n+1's ``px_sol``.
 Scan and memory test
 ====================
 
-Scan was inserted by the flow into eight chains, which hold all 3,075 flops.
+Scan was inserted by the flow into eight chains, which hold all 3,075 flops
+of the design. The 110 spare flip-flops are on no chain.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes the two
 clocks.
 
-.. list-table:: Scan chains, release 1.0.1 (``make scan-shift``)
+.. list-table:: Scan chains, release 1.1 (``make scan-shift``)
    :header-rows: 1
 
    * - Chains
@@ -564,10 +568,10 @@ clock arrival at the pin, so a chip timed to the pin alone sees the hold
 requirement of the model figures below in full.
 
 These are the model's figures for a rising input or output against the rising
-clock edge, with 20 fF on the outputs, from ``make views-check`` on the 1.0.1
+clock edge, with 20 fF on the outputs, from ``make views-check`` on the 1.1
 build (the ``model_CORNER.log`` files of its work folder).
 
-.. list-table:: Model figures, release 1.0.1 (ns)
+.. list-table:: Model figures, release 1.1 (ns)
    :header-rows: 1
 
    * - Figure
@@ -575,36 +579,36 @@ build (the ``model_CORNER.log`` files of its work folder).
      - Typical
      - Fast
    * - ``px_data[0]`` setup
-     - -1.081
-     - -0.698
-     - -0.491
+     - -1.076
+     - -0.701
+     - -0.488
    * - ``px_data[0]`` hold
-     - 1.159
-     - 0.742
-     - 0.518
+     - 1.154
+     - 0.745
+     - 0.515
    * - ``res_tdata[0]`` clock to output
-     - 2.784
-     - 1.748
-     - 1.190
+     - 2.781
+     - 1.751
+     - 1.185
    * - ``axil_awaddr[2]`` setup
-     - -1.352
-     - -0.866
-     - -0.606
+     - -1.388
+     - -0.887
+     - -0.619
    * - ``axil_awaddr[2]`` hold
-     - 1.447
-     - 0.918
-     - 0.639
+     - 1.484
+     - 0.940
+     - 0.652
    * - ``axil_rdata[0]`` clock to output
-     - 2.971
-     - 1.838
-     - 1.231
+     - 2.983
+     - 1.846
+     - 1.235
 
 The setup figures are negative and the hold figures large because they are
 measured against the edge at the clock pin, which the block's registers see
 one clock tree later. Over all 103 inputs that have arcs, the largest hold
-requirement is at ``axil_araddr[6]``: 1.650 ns at slow, 1.037 ns at typical and
-0.707 ns at fast. The largest setup requirement is at ``px_valid``: 0.995,
-0.551 and 0.277 ns.
+requirement is 1.531 ns at slow and 0.681 ns at fast, both at ``axil_wvalid``,
+and 0.967 ns at typical, at ``axil_araddr[3]``. The largest setup requirement
+is at ``px_valid``: 1.067, 0.576 and 0.288 ns.
 
 How the views are checked
 -------------------------
@@ -644,22 +648,22 @@ timing ``ttp.v`` in ``sta`` with each corner's cells, SPEF and ``ttp_func.sdc``.
 The worst setup slack at slow and the worst hold slack at fast must lie within
 5 ps of sign-off's, as recorded in ``runs/signoff.csv``.
 
-On the 1.0.1 build, all 152 checks passed. The models agreed with the block's
-own timing within 0.4 ps on all 174 figures, the largest difference being a
-clock-to-output figure at the slow corner (``res_tvalid``). The written SDC
+On the 1.1 build, all 158 checks passed. The models agreed with the block's
+own timing within 0.9 ps on all 174 figures, the largest difference being a
+clock-to-output figure at the slow corner (``res_tdata[0]``). The written SDC
 files gave the same slack as the committed ones on the 160 worst endpoints of
-each mode (setup and hold, slow and fast). The SPEF gave a setup slack of
-0.66391 ns at slow, sign-off's to the ps, and a hold slack of 0.06541 ns at
-fast against sign-off's 0.06189 ns. The 3.5 ps are the reference register of
-the input budgets (see How the views are made). The worst hold path of the
-registers inside the block, 0.0654 ns, is the same in both. The LEF's 196
-pins hold the DEF's 341 rectangles and 818 rectangles of the pins' own metal,
-and the GDS has a pin shape (datatype 2) and a label (datatype 25) on each DEF
-pin. Of the 47,579 instances of ``ttp.v``, 401 drivers have no parasitics, and
-none of them has a load. They are 381 dummy loads of the clock trees, 16
-buffers on unused SRAM outputs and the four unused address bits. Of the 111
-inputs, 107 have an antenna diode on their net, and the other four are the
-unused address bits, which reach no gate.
+each of the three modes (setup and hold, slow and fast). The SPEF gave a setup
+slack of 0.67285 ns at slow and a hold slack of 0.08030 ns at fast, both
+sign-off's to the ps. The worst hold path is now inside the block, so the
+reference register of the input budgets (see How the views are made) does not
+show in it. The LEF's 196 pins hold the DEF's 341 rectangles and 816
+rectangles of the pins' own metal, and the GDS has a pin shape (datatype 2)
+and a label (datatype 25) on each DEF pin. Of the 48,699 instances of
+``ttp.v``, 1,166 drivers have no parasitics, and none of them has a load. They
+are the 770 open outputs of the spare cells, the dummy loads of the clock
+trees, the buffers on unused SRAM outputs and the four unused address bits.
+Of the 111 inputs, 107 have an antenna diode on their net, and the other four
+are the unused address bits, which reach no gate.
 
 ``make chip-trial`` builds a chip of 1951.2 x 1428.84 um around the block from
 the LEF, the Liberty models, the netlist, the SPEF and the SDC views alone. A
@@ -667,12 +671,13 @@ row of 194 chip pins on Metal2 faces the block's south edge, each pin wired
 straight to its block pin, and a TopMetal2 grid at the pitch of the Supply
 section drops onto every strap of its own net. OpenROAD's global and detailed
 routers route it, and ``sta`` times it on the block's models at slow and fast
-in both modes. Because the SDC views refer their budgets to registers inside
+in all three modes. Because the SDC views refer their budgets to registers inside
 the block, the trial moves each reference to the block's clock pin with that
-register's latency, measured on ``ttp.v`` and the SPEF. On the 1.0.1 views it
+register's latency, measured on ``ttp.v`` and the SPEF. On the 1.1 views it
 passed with no router violation, no open net, no wire within spacing of an
 obstruction, 168 VDD and 150 VSS feeds with no strap unfed, and a worst slack
-of 1.492 ns setup at slow and 0.120 ns hold at fast (run r08). On the release
+of 1.464 ns setup at slow and 0.132 ns hold at fast in the functional mode
+(run r10; 1.492 and 0.120 ns on the 1.0.1 views, run r08). On the release
 1.0 LEF its router reported no violation either, because it ends each wire on
 an obstruction that covers the pin, and the trial failed on its own spacing
 check of the wires against the obstructions.
@@ -686,8 +691,8 @@ Limitations
 -----------
 
 * The models show a large hold requirement at the input pins (up to
-  1.650 ns at slow, 1.037 ns at typical and 0.707 ns at fast, at
-  ``axil_araddr[6]``), because the clock trees are deep. A chip that balances
+  1.531 ns at slow, 0.967 ns at typical and 0.681 ns at fast), because the
+  clock trees are deep. A chip that balances
   only to the block's clock pins will see hold violations there.
 * The models contain no derates. The integrator applies their own OCV. At
   chip level the model's arcs read up to 0.2 ns better at the inputs than the

@@ -2,6 +2,78 @@
 Timing-tool processor: release notes
 =========================================
 
+Release 1.1
+===========
+
+Release 1.1 prepares the base layers for a metal-only change. It adds 55
+clusters of spare cells, times scan capture, writes the GDS without dates and
+closes the layout again from placement (run r10). The RTL (commit fcf8f77),
+the outline, the pins, the pin order and the SRAM floorplan are those of
+release 1.0.1.
+
+The release is commit ee344d9. ``make signoff`` from a clean checkout with an
+empty ``build/`` gave SIGNOFF PASS in the functional, shift and capture modes
+at every corner, and ``signoff run signoff/ttp.toml --release`` on the same
+build gave SIGNOFF PASS. ``runs/signoff.csv`` was written by ``--record`` on
+the working build of the same flow and matched the release build. The GDS of
+both builds has the sha256 ``5924a1c6d85af3a50ca69d10e0508d155995aa3cd4e24e11f38580fd2fdbfe99``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1
+     - 1.1
+   * - setup at slow, functional
+     - +0.664 ns
+     - +0.673 ns
+   * - hold at fast
+     - +0.062 ns
+     - +0.080 ns
+   * - power on the workload
+     - 34.75 mW
+     - 36.03 mW
+   * - cell area
+     - 658,611 um2
+     - 677,296 um2
+   * - standard cells without fill
+     - 47,574
+     - 48,694, of them 1,045 spares
+   * - static IR drop, VDD and VSS
+     - 0.055% and 0.049%
+     - 0.069% and 0.065%
+
+Power rose by 1.28 mW, almost all of it the clock power of the 110 spare
+flip-flops (0.55 mW) and of the 31 clock leaf buffers that drive only them
+(0.74 mW). Sign-off takes a register whose clock is tied off as
+unconstrained, so the spare flip-flops sit on ``core_clk``'s tree.
+
+Changed
+-------
+
+* Spare cells: 55 clusters of two inverters, two buffers, two NAND2, two
+  NOR2, an AOI21, an OAI21, a MUX2, an XOR2 and two scan flip-flops, each with
+  its own tie cells (specification, Spare cells). The flow stage
+  ``3_2_spares`` places and fixes them after global placement. ``make
+  spare-check`` holds the layout to the plan, and the planted faults
+  ``spare_input_on_signal``, ``spare_input_floating`` and
+  ``spare_cluster_missing`` fail it.
+* Scan capture: ``constraints/capture.sdc``, the sign-off mode ``capture``,
+  a ``[[crossing]]`` entry for the bypassed resets in capture, a hold pass in
+  capture in the flow, ``ttp_capture.sdc`` among the views, and the
+  chip-level trial times it.
+* GDS: written without dates. ``make gds-same`` compares the file's sha256
+  with ``runs/layout_digest.txt`` and fails on a dated file. The comparison
+  with release 1.0's layout is retired with that layout.
+* Flow: the global route keeps Metal3 out of a via's room over each signal
+  pin, so that a chip route can drop a via onto any pin. The ECO takes the
+  clock-balance buffers out in the database, clears the antenna repair's
+  global-route wires from the changed nets ahead of the detailed router, and
+  repairs hold with 0.08 ns of margin (0.09 ns on paths launched by
+  ``ctrl_clk``).
+* Views: rewritten from the 1.1 layout. The views check has 158 checks (152
+  before), all passed, and the chip-level trial passed in all three modes.
+
 Release 1.0.1
 =============
 

@@ -128,3 +128,14 @@ before the clock tree. Each row has a record beside this file.
      - 0 router markers, 0 DRC markers (main rules), LVS clean; views check
        152 of 152; SIGNOFF PASS
      - 658,611 um2 cells, 51.9%
+   * - r10
+     - ee344d9
+     - release 1.1: spares, capture, re-closure from placement; clean-checkout
+       ``make signoff``, ``--release``
+     - -0.048 placed, -0.202 at global route, +0.673 (sign-off)
+     - 0
+     - +0.080 (fast)
+     - 0 at global route
+     - 0 router markers, 0 DRC markers (main rules), LVS clean; views check
+       158 of 158; SIGNOFF PASS in func, shift and capture
+     - 677,296 um2 cells, 1,045 of them spares

@@ -28,6 +28,11 @@ low. The sign-off check ``constrained`` then failed in every mode ("110
 register clock pins have no clock"), and it has no entry that lets such a
 register stand, so the flip-flops went on the ungated root.
 
+Sign-off needed no entry for the spares. ``structure`` (constant outputs,
+unread inputs, bad drivers), ``equiv`` and ``rtl`` (the spare flip-flops are
+held in reset and drive nothing), ``lvs`` and ``crossings`` passed with them
+in place, and the scan checks count them out of the chains by name.
+
 Closure
 =======
 

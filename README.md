@@ -4,43 +4,42 @@
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed design of run r06 (flow commit deee8fe, RTL fcf8f77), cells coloured by unit. The SRAMs stand at the periphery: spectrum 0 and 1 in the north corners with basis 0 between them, basis 1 and 2 turned on the west and east edges, every pin edge facing the centre. All 194 signal pins are on the south edge. The routed design is in `runs/layout_routed.png`, the global route's demand map in `runs/r05a_route_map.png`.
+The picture is the placed design of run r10 (release 1.1), cells coloured by unit and the 55 spare-cell clusters ringed in red. The SRAMs stand at the periphery: spectrum 0 and 1 in the north corners with basis 0 between them, basis 1 and 2 turned on the west and east edges, every pin edge facing the centre. All 194 signal pins are on the south edge. The routed design is in `runs/layout_routed.png`, the global route's demand map of run r05 in `runs/r05a_route_map.png`.
 
 ## Status
 
-**Release 1.0.1, signed off.** `make signoff` from a clean checkout of commit bf1c852 with an empty `build/` gives SIGNOFF PASS, in both modes (functional and scan shift) at the slow, typical and fast corners, and so does `signoff run signoff/ttp.toml --release` on the same build. `signoff/pending` is empty, and `runs/signoff.csv` (written by `--record` on run r06) matches the figures (sign-off `record`, 15 of 15). `make signoff` took 69 minutes on 15 cores. Later commits change only documents, records and the printout of `make ir-feeds`.
+**Release 1.1, signed off.** `make signoff` from a clean checkout of commit ee344d9 with an empty `build/` gives SIGNOFF PASS in all three modes (functional, scan shift and scan capture) at the slow, typical and fast corners, and so does `signoff run signoff/ttp.toml --release` on the same build. `signoff/pending` is empty, and `runs/signoff.csv` (written by `--record` on the working build of the same flow, run r10) matches the figures (sign-off `record`, 15 of 15). `make signoff` took 69 minutes on 15 cores, with 31 checks passed and lock, frozen and levels not applicable in the checkout. Later commits change only documents and records.
 
-Release 1.0.1 corrects the hand-off views of release 1.0 and leaves the design alone. The RTL is frozen at fcf8f77 and the layout is that of run r06 (flow commit deee8fe): the 1.0.1 GDS equals 1.0's apart from the dates that the stream writer stamps into it (`make gds-same`, digest in `runs/layout_digest.txt`). What changed:
+Release 1.1 prepares the base layers for a metal-only change. The RTL is frozen at fcf8f77, and the outline, pins, pin order and SRAM floorplan are those of 1.0.1. What changed:
 
-- The abstract LEF leaves every pin reachable: each signal pin carries its own metal, and every obstruction stays the layer's minimum spacing away from the pins and straps, with room for a via above each signal pin. The clock pins are `USE CLOCK`.
-- The slow and fast SPEF hold scaled capacitances under `*C_UNIT 1 PF`.
-- The Liberty models have `VDD` and `VSS` as supply pins at each corner's voltage.
-- The functional netlist leaves out the 318,574 fill cells; the supply netlist keeps them.
-- `make views-check` checks all of this against the database (152 checks), and `make chip-trial`, new, places, feeds, routes and times the block at chip level from the views alone (run r08). Both are part of `make signoff`, and planted faults show that they fail on the 1.0 views.
-- A probe in an extra bench of sign-off checks the 7-cycle coefficient latency of every line on the RTL.
+- 55 clusters of spare cells (1,045 cells: inverters, buffers, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2 and scan flip-flops, each input on a tie cell of its own cluster) are placed and fixed after global placement, by the plan in the specification (Spare cells). `make spare-check` holds the layout to the plan and fails on three planted faults.
+- Scan capture (`scan_mode` = 1, `scan_en` = 0) has its own constraints (`constraints/capture.sdc`) and sign-off mode. The flow repairs hold in capture and reports all three modes.
+- The GDS is written without dates, so two builds of one commit give one sha256 (`5924a1c6...`, in `runs/layout_digest.txt`, checked by `make gds-same`).
+- The layout was closed again from placement (run r10), and the views were rewritten from it.
 
-The figures below come from the release sign-off run (`--release`, checkout bf1c852) unless marked.
+The figures below come from the release sign-off run (clean checkout of ee344d9) unless marked.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock setup, slow corner, max RC, 5% OCV | 117 MHz (8.547 ns), slack >= 0 | +0.664 ns | sign-off `slack` |
-| Hold, every corner and mode | slack >= 0 | +0.062 ns (fast) | sign-off `slack` |
-| Flow against sign-off | equal within a few ps | flow +0.664 / +0.062 ns with `scan_en` held, sign-off +0.6639 / +0.0619 ns | final stage, sign-off |
+| Core clock setup, slow corner, max RC, 5% OCV | 117 MHz (8.547 ns), slack >= 0 | +0.673 ns (1.0.1: +0.664) | sign-off `slack` |
+| Hold, every corner and mode | slack >= 0 | +0.080 ns (fast; 1.0.1: +0.062) | sign-off `slack` |
+| Flow against sign-off | equal within a few ps | flow +0.673 / +0.080 ns with `scan_en` held, sign-off +0.6728 / +0.0803 ns | final stage, sign-off |
 | Control clock | 58.5 MHz (17.094 ns) | met | sign-off `slack` |
-| Scan shift mode | 25 MHz | met (+24.5 ns setup at slow); 8 chains shift clean in simulation | sign-off `slack`, `make scan-shift` |
+| Scan shift and capture | 25 MHz | met in both (+24.4 ns setup at slow); 8 chains shift clean in simulation | sign-off `slack`, `make scan-shift` |
+| Spare cells | about 2% of the placed cells, clustered by plan | 1,045 in 55 clusters (2.2% of 1.0.1's 47,574), every logic cell within 311.6 um of each kind (bound 350 um) | `make spare-check` |
 | Throughput | one line per 520 cycles | 520 cycles per line, on the RTL and on the routed netlist | `make throughput`, sign-off `bench` |
 | Coefficient latency | at most 7 cycles | 7 cycles from the pins, on the RTL and on the routed netlist; every line of the twelve bench runs on the RTL | `make latency`, sign-off `coverage` (extra bench) |
-| Starting utilization | 46% | 46.0% at the floorplan, 51.9% routed | floorplan log, sign-off |
+| Starting utilization | 46% | 46.0% at the floorplan | floorplan log, `make check-floorplan` |
 | Outline | about 1.4 by 1, frozen at RTL freeze | die 1870.56 x 1338.12 um (2,503,033.75 um2), core 1851.36 x 1323.00 um | sign-off `goals`, `make check-floorplan` |
 | Pins | all signal pins on the south edge, backbone order | 194 on the south edge, in file order | `make check-floorplan` |
 | Four-state reset | no control output unknown after reset | pass on the synthesized netlist | `make fourstate` |
-| Size | about 32,000 cells placed | 37,260 synthesized without ABC buffers, 47,574 placed and routed | sign-off `size`, `layout` |
-| Static IR drop | at most 3% per rail | 0.055% (0.66 mV) on VDD, 0.049% on VSS, fed at the crossings of a 200 um TopMetal2 grid, 34.8 mW | sign-off `ir`, `power` |
+| Size | about 32,000 cells placed | 37,260 synthesized without ABC buffers, 48,694 placed and routed with the spares | sign-off `size`, `layout` |
+| Static IR drop | at most 3% per rail | 0.069% (0.82 mV) on VDD, 0.065% on VSS, fed at the crossings of a 200 um TopMetal2 grid, 36.0 mW | sign-off `ir`, `power` |
 | Routing, DRC, LVS, antennas | clean, no waiver | 0 router markers, 0 DRC markers (main rules), LVS clean, 0 antenna nets | sign-off |
-| Clock balance | ctrl_clk with core_clk | means within 0.024 ns at every corner | `make clock-report` |
-| Hand-off views | readable by the tools that consume them | 152 of 152 checks; chip-level trial routed with 0 violations, every strap fed, +1.492 ns setup (slow) and +0.120 ns hold (fast) | `make views-check`, `make chip-trial` |
+| Reproducible GDS | one sha256 for two builds of a commit | working build and clean-checkout build of the release both `5924a1c6...` | `make gds-same` |
+| Hand-off views | readable by the tools that consume them | 158 of 158 checks; chip-level trial routed with 0 violations, every strap fed, +1.464 ns setup (slow) and +0.132 ns hold (fast) | `make views-check`, `make chip-trial` |
 
-The size stands above the plan's "about 32,000" because five SRAMs with 3,075 flops, their scan and reset tie cells, and the repair and clock buffers of a 2.5 mm2 block come to more; the specification's Sizing section breaks it down. The kit's extra DRC rules are left out of working and release runs, as a release of this size leaves them out; they ran once on the released layout with `signoff/ttp_extra_rules.toml` and passed (0 markers, 117 minutes, `runs/r07_extra_rules.rst`).
+The size stands above the plan's "about 32,000" because five SRAMs with 3,075 flops, their scan and reset tie cells, the repair and clock buffers of a 2.5 mm2 block and now the spares come to more; the specification's Sizing section breaks down the 1.0 figure. Power rose by 1.28 mW from 1.0.1, almost all of it the clock power of the 110 spare flip-flops and of the 31 clock leaf buffers that drive only them (run r10). The kit's extra DRC rules are left out of working and release runs, as a release of this size leaves them out; they ran once on the 1.0 layout and passed (run r07), and were not run on the 1.1 layout.
 
 ## Tools
 
@@ -58,10 +57,11 @@ The project needs, on the machine:
 | `make place`, `make groute`, `make final` | the flow through placement, a trial global route with repair, and every stage to GDS |
 | `make views`, `make views-check` | the hand-off views (GDS, abstract LEF, Liberty and SPEF per corner, netlists, SDC per mode, pin order) and their check against the database |
 | `make chip-trial` | a chip-level trial of the views: the block placed, fed, routed and timed at chip level from the views alone |
-| `make gds-same` | the GDS against release 1.0's layout, without the stream's dates |
+| `make gds-same` | the GDS, written without dates, against the release layout's sha256 |
+| `make spare-check` | the spare cells of the routed layout against their plan |
 | `make ir-feeds` | sign-off's IR check with three chip feeds (200 um grid, every strap along its length, 600 um grid) |
 | `make throughput`, `make latency`, `make clock-report` | hand-off runs on the RTL and the routed netlist, and each clock's insertion delay and skew per corner |
-| `make signoff` | every stage to GDS from a clean checkout, the GDS comparison, the views, their check and the chip-level trial, the own scripts, then `signoff run signoff/ttp.toml` |
+| `make signoff` | every stage to GDS from a clean checkout, the GDS comparison, the views, their check and the chip-level trial, the own scripts and the spare check, then `signoff run signoff/ttp.toml` |
 
 `build/` holds every generated file and may be a link to a cache folder. `FLOW_FLOORPLAN=rows` builds the rejected arrangement of run r05 for comparison.
 
@@ -73,9 +73,9 @@ The project needs, on the machine:
 | `tb/` | self-checking testbench (twelve runs) |
 | `model/` | bit-exact reference model and its unit tests |
 | `tests/` | vector cases written by the model (`tests/cases/generate.py`), the benches of the own scripts, and planted faults (`tests/faults/`) |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
+| `constraints/` | one SDC per mode (`func`, `shift`, `capture`) |
 | `flow/` | ORFS synthesis settings and the own OpenROAD stages |
-| `scripts/` | own checks and view writers: latency, throughput, four-state, scan shift, floorplan, abstract LEF, views, GDS digest, clock report, feed points, pictures |
+| `scripts/` | own checks and view writers: latency, throughput, four-state, scan shift, floorplan, spare cells, abstract LEF, views, GDS digest, clock report, feed points, pictures |
 | `chip/` | the chip-level trial of the views |
 | `views/` | the committed abstract LEF and Liberty models, held to the rebuilt ones by sign-off |
 | `signoff/` | sign-off configuration, limits and open items |
@@ -86,14 +86,15 @@ The project needs, on the machine:
 
 Nothing is pending at sign-off. What was left out, found weak or not run:
 
-- The kit's extra DRC rules are not part of `signoff/ttp.toml` (see Status); their one run on the released layout passed (run r07).
+- The kit's extra DRC rules are not part of `signoff/ttp.toml` (see Status); their one run, on the 1.0 layout, passed (run r07). They were not run on the 1.1 layout.
 - The kit's density rules were not checked (`decks.density` is not set). The block carries no metal fill, which is left to the chip.
 - Three lesser findings of the floorplan review stay open (doc/design_review.rst, F2, F3, F5): the VDD! strips along the pin edge of the turned SRAMs hang on one via stack each, the Metal5 straps over the logic feed no cell, and 16 buffers drive the unused spectrum outputs `A_DOUT[31:24]`.
 - The result FIFO's `[[retimed]]` entry names 423 bits, not only the 158 that synthesis merged, because synthesis renumbers the bits above a dropped one. Keeping the flop names in synthesis would narrow it further; that was not tried.
-- Scan capture (`scan_mode` = 1, `scan_en` = 0) is timed by neither SDC.
+- The spare flip-flops sit on `core_clk`'s tree and cost about 1.3 mW of clock power, because sign-off has no entry for a register whose clock is tied off.
+- The spare plan is checked on the layout, not exercised: no metal-only change has been made with the spares.
+- The flow times the scan paths at the functional period with `scan_en` free, which no sign-off mode does, so its own setup figure with `scan_en` free (+0.006 ns in run r10) is not the sign-off figure.
 - The gate-level runs of `make throughput` and `make latency` have no delays, and the Verilator netlist run is two-state. Only seed 1 was run.
-- The hand-off views have known limits, listed in the integration notes (Limitations): no derates in the Liberty models, no antenna figures in the LEF, SDC views whose port budgets refer to one register inside the block per clock for both corners (the input ports' hold at fast reads 3.5 ps better than in sign-off), and `min_clock_tree_path` and `max_clock_tree_path` arcs that OpenSTA does not apply.
-- The chip-level trial has no DRC or LVS with the kit's decks and no chip clock tree, and its chip pins face the block's pins straight on. The router alone did not see the 1.0 LEF's fault; the trial's own spacing check of the wires against the obstructions did.
-- The GDS cannot equal release 1.0's byte for byte: the stream writer stamps the time into every structure, so any rebuild differs in those bytes. `make gds-same` compares the rest.
-- The ECO's DRT-1231 (a scan flop pin without an access point, seen in run r04) did not occur in run r06, so its cause was not found.
+- The hand-off views have known limits, listed in the integration notes (Limitations): no derates in the Liberty models, no antenna figures in the LEF, SDC views whose port budgets refer to one register inside the block per clock for all corners (on 1.0.1 the input ports' hold at fast read 3.5 ps better than in sign-off), and `min_clock_tree_path` and `max_clock_tree_path` arcs that OpenSTA does not apply.
+- The chip-level trial has no DRC or LVS with the kit's decks and no chip clock tree, and its chip pins face the block's pins straight on (review W3). Each LEF pin carries its internal Metal2 wire within a corridor of the minimum spacing (review W2). Both stay open in 1.1. The router alone did not see the 1.0 LEF's fault; the trial's own spacing check of the wires against the obstructions did.
+- The ECO's DRT-1231 (a scan flop pin without an access point, runs r04 and r10) went away in run r10 once the changed nets reached the router without the antenna repair's global-route wires; that this was its only cause is not proved.
 - Two mutants survive the testbench and cannot be seen at the ports: an SRAM memory enable stuck at 1 while neither read nor write is asserted, and an inverted load of the reconstruction coefficient copy, which then loads one edge later but still before its first use. `make latency` sees the second, and so does the extra bench's latency probe on the RTL, but sign-off's mutant runs simulate a flattened netlist with renumbered nets, where the probe binds to nothing (doc/design_review.rst, V7). The extra bench does not count at a release.
