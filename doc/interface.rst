@@ -371,8 +371,9 @@ written.
      - ``STATUS``
      - RO, W1C
      - 0x0000_0001
-     - [0] ``IDLE`` (RO). [1] ``FRAMING_ERROR`` and [2]
-       ``RESULT_OVERFLOW``, sticky, write 1 to clear.
+     - [0] ``IDLE`` (RO). [1] ``FRAMING_ERROR``, [2]
+       ``RESULT_OVERFLOW`` and [3] ``BASIS_REFUSED``, sticky, write 1 to
+       clear.
    * - 0x010
      - ``LINES_ACCEPTED``
      - RO
@@ -392,7 +393,7 @@ written.
      - ``INFO``
      - RO
      - constant
-     - [3:0] ``COMPONENTS``
+     - [3:0] ``COMPONENTS``, [7:4] ``REVISION``
    * - 0x1000 + k * 0x800 + 4 * j
      - basis k word j
      - RW
@@ -400,9 +401,15 @@ written.
      - [15:0] b of pixel 2j, [31:16] b of pixel 2j+1, each Q1.15
 
 ``CONTROL``, ``SHIFTS`` and ``WEIGHTS`` are reset by the control reset.
-``STATUS`` and the three counters belong to the core and are reset by the
-core reset. The basis is reset by neither and is undefined after power-up, so
-software must load it before it sets ``ENABLE``.
+``STATUS`` and the three counters are reset by the core reset. This includes
+``BASIS_REFUSED``, although it is recorded on the ``ctrl_clk`` side, and the
+control reset leaves it alone. The basis is reset by neither and is undefined
+after power-up, so software must load it before it sets ``ENABLE``.
+
+``REVISION`` is 1 from release 1.2 on. Release 1.1 reads 0 there, because
+unlisted bits read 0, and has no ``BASIS_REFUSED``. Software that relies on
+``BASIS_REFUSED`` should therefore check ``REVISION`` first. With
+``COMPONENTS`` = 3, ``INFO`` reads 0x0000_0013.
 
 Basis address map
 -----------------
@@ -474,13 +481,14 @@ Responses are OKAY (2'b00), SLVERR (2'b10) and DECERR (2'b11).
      - none
    * - ``STATUS``, write
      - OKAY
-     - each sticky bit written 1 is cleared, if ``axil_wstrb[0]`` is set
+     - ``FRAMING_ERROR``, ``RESULT_OVERFLOW`` and ``BASIS_REFUSED`` are
+       each cleared where written 1, if ``axil_wstrb[0]`` is set
    * - basis word, no pass or drain running
      - OKAY
      - written bytes as strobed
    * - basis word, pass or drain running
      - SLVERR
-     - none, read data 0
+     - ``BASIS_REFUSED`` set, read data 0
    * - any other address, including basis k >= ``COMPONENTS``
      - DECERR
      - none, read data 0
@@ -492,7 +500,7 @@ and gets the response of its address.
 A write takes effect by the edge that raises ``axil_bvalid``. A ``px_sol``
 registered at any later edge uses the new settings, and a read issued after
 the write response returns the new value. A sticky bit that a W1C write
-clears stays cleared unless the core sets it again.
+clears stays cleared until its event happens again.
 
 Basis access
 ------------
@@ -500,8 +508,10 @@ Basis access
 A basis read or write goes to SRAM port B of basis k. It is served whenever no
 pass and no drain is running, whether ``ENABLE`` is set or not, and so also
 while the stream pauses between lines with a line stored. If a pass or a drain
-is running when the core sees the request, the access ends with SLVERR and no
-effect.
+is running when the core sees the request, the access ends with SLVERR and
+leaves the basis as it was. The edge that raises the SLVERR response also sets
+``BASIS_REFUSED``, so a ``STATUS`` read issued after that response sees the
+bit.
 
 The core does not start an access in a cycle in which a ``px_sol`` is at the
 pins (``px_valid`` and ``px_sol`` high). An access that it has started is
@@ -526,6 +536,9 @@ Status and counters
      - set by every refused ``px_sol`` and every failed line
    * - ``RESULT_OVERFLOW``
      - set by every dropped group
+   * - ``BASIS_REFUSED``
+     - set by every basis access that ends with SLVERR, and by nothing else
+       (a granted access or a DECERR leaves it as it was)
    * - ``LINES_ACCEPTED``
      - +1 for every line received whole
    * - ``LINES_DROPPED``
@@ -533,8 +546,9 @@ Status and counters
    * - ``GROUPS_LOST``
      - +1 for every dropped group
 
-The sticky bits are cleared only by a W1C write or a core reset. The counters
-wrap at 2^16 and are cleared only by a core reset.
+The sticky bits (``FRAMING_ERROR``, ``RESULT_OVERFLOW`` and ``BASIS_REFUSED``)
+are cleared only by a W1C write or a core reset. The counters wrap at 2^16 and
+are cleared only by a core reset.
 
 
 Resets
@@ -576,8 +590,9 @@ notes).
    * - control alone
      - ``CONTROL``, ``SHIFTS``, ``WEIGHTS`` to their reset values, the
        AXI4-Lite slave to idle, a basis request
-     - the counters, the status, the line number, the line in flight with
-       its settings copy, the stored line, the basis
+     - the counters, the status (``BASIS_REFUSED`` included), the line
+       number, the line in flight with its settings copy, the stored line,
+       the basis
    * - both
      - all of the above
      - the basis
@@ -648,5 +663,13 @@ Where requests meet
    * - W1C clear of a sticky bit in the same cycle as the core sets it
      - The bit stays set. This holds at either of the two core edges of the
        ``ctrl_clk`` cycle in which the clear reaches the core.
+   * - W1C clear of ``BASIS_REFUSED`` and a refused basis access
+     - They cannot meet at the pins. The clear takes effect at the edge that
+       raises its write response, and a refusal at the edge that raises the
+       SLVERR response of a basis access. The slave runs one transaction at a
+       time, so these are never the same edge. If they met, the bit would
+       stay set. The extra testbench checks this with a probe bound into the
+       register file (``ttp_refusal_probe``), which forces a refusal into the
+       cycle of a clear in the run ``+test=registers``.
    * - Group ready with fewer than 4 free FIFO entries
      - Dropped whole (see Result stream).

@@ -490,5 +490,84 @@ class FifoAndAccessTest(unittest.TestCase):
         self.assertEqual([r.data for r in model.responses if not r.write], [0b001, 1])
 
 
+class BasisRefusedTest(unittest.TestCase):
+    ADDRESS = ttp.BASIS_BASE + ttp.BASIS_STRIDE + 4 * 20
+
+    def run_model(self, stimuli, components=3):
+        rng = random.Random(12)
+        model = ttp.TtpModel(components, smooth_basis(components))
+        return model.run(start() + [ttp.Line(10, line_beats(rng))] + stimuli
+                         + [ttp.Write(1400, ttp.CONTROL, 0)])
+
+    def status_reads(self, model):
+        return [(r.cycle, r.data >> 3 & 1) for r in model.responses
+                if not r.write and r.address == ttp.STATUS]
+
+    def test_set_by_refused_write_and_read(self):
+        model = self.run_model([
+            ttp.Read(50, ttp.STATUS),
+            ttp.Write(100, self.ADDRESS, 0x1111_2222),
+            ttp.Read(110, ttp.STATUS),
+            ttp.Write(120, ttp.STATUS, 0b1000),
+            ttp.Read(130, ttp.STATUS),
+            ttp.Read(200, self.ADDRESS),
+            ttp.Read(210, ttp.STATUS),
+        ])
+        refused = [(r.cycle, r.write) for r in model.responses if r.response == ttp.SLVERR]
+        self.assertEqual(refused, [(100, True), (200, False)])
+        self.assertEqual(self.status_reads(model), [(50, 0), (110, 1), (130, 0), (210, 1)])
+
+    def test_left_by_granted_access_and_decerr(self):
+        model = self.run_model([
+            ttp.Write(1000, self.ADDRESS, 0x1111_2222),
+            ttp.Read(1010, self.ADDRESS),
+            ttp.Write(1020, 0x3000, 1),
+            ttp.Read(1030, 0x0020),
+            ttp.Read(1040, ttp.BASIS_BASE + 3 * ttp.BASIS_STRIDE),
+            ttp.Read(1050, ttp.STATUS),
+        ])
+        self.assertNotIn(ttp.SLVERR, [r.response for r in model.responses])
+        self.assertEqual(self.status_reads(model), [(1050, 0)])
+
+    def test_clear_needs_byte_0_and_a_one(self):
+        model = self.run_model([
+            ttp.Read(100, self.ADDRESS),
+            ttp.Write(110, ttp.STATUS, 0xFFFF_FFFF, 0b1110),
+            ttp.Read(120, ttp.STATUS),
+            ttp.Write(130, ttp.STATUS, 0b0110),
+            ttp.Read(140, ttp.STATUS),
+            ttp.Write(150, ttp.STATUS, 0b1000, 0b0001),
+            ttp.Read(160, ttp.STATUS),
+        ])
+        self.assertEqual(self.status_reads(model), [(120, 1), (140, 1), (160, 0)])
+
+    def test_refusal_in_the_cycle_of_a_clear_wins(self):
+        for before in (False, True):
+            with self.subTest(set_before=before):
+                stimuli = [ttp.Read(100, self.ADDRESS)] if before else []
+                model = self.run_model(stimuli + [
+                    ttp.Write(200, ttp.STATUS, 0b1000),
+                    ttp.Read(200, self.ADDRESS),
+                    ttp.Read(210, ttp.STATUS),
+                ])
+                self.assertEqual(self.status_reads(model), [(210, 1)])
+
+    def test_kept_by_control_reset(self):
+        model = self.run_model([
+            ttp.Read(100, self.ADDRESS),
+            ttp.ControlReset(200),
+            ttp.Read(210, ttp.STATUS),
+        ])
+        self.assertEqual(self.status_reads(model), [(210, 1)])
+        self.assertTrue(model.basis_refused)
+
+    def test_info_revision(self):
+        for components in (2, 3, 4):
+            with self.subTest(components=components):
+                model = self.run_model([ttp.Read(50, ttp.INFO), ttp.Write(60, ttp.INFO, 0)], components)
+                info = [r.data for r in model.responses if not r.write and r.address == ttp.INFO]
+                self.assertEqual(info, [0x10 | components])
+
+
 if __name__ == "__main__":
     unittest.main()

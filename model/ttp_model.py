@@ -24,7 +24,8 @@ does not:
   pass started at least 520 cycles before.  A basis access in that cycle
   is refused.
 * Core reset and the cycle-level basis access handshake.  ControlReset
-  returns the settings to their defaults and clears ENABLE.
+  returns the settings to their defaults and clears ENABLE, and keeps
+  BASIS_REFUSED, which only a core reset clears.
 
 Where two pixel stimuli overlap, the one that starts later drives the pins.
 """
@@ -51,6 +52,7 @@ LINES_ACCEPTED = 0x010
 LINES_DROPPED = 0x014
 GROUPS_LOST = 0x018
 INFO = 0x01C
+REVISION = 1
 BASIS_BASE = 0x1000
 BASIS_STRIDE = 0x800
 
@@ -384,6 +386,7 @@ class TtpModel:
         self.groups_lost = 0
         self.framing_error = False
         self.result_overflow = False
+        self.basis_refused = False
         self.line_count = 0
         self.last_start = None
         self.busy_until = 0
@@ -412,7 +415,8 @@ class TtpModel:
                 and self.arriving is None and self.waiting is None)
 
     def status(self, cycle):
-        return int(self.idle(cycle)) | int(self.framing_error) << 1 | int(self.result_overflow) << 2
+        return (int(self.idle(cycle)) | int(self.framing_error) << 1 | int(self.result_overflow) << 2
+                | int(self.basis_refused) << 3)
 
     # run
 
@@ -607,11 +611,14 @@ class TtpModel:
         elif address == WEIGHTS:
             self.weights = merge(self.weights) & 0xFFFF_FFFF
         elif address == STATUS:
-            # A core set in this cycle comes later in the cycle, so set wins.
+            # A set in this cycle comes later in the cycle, so set wins. For BASIS_REFUSED
+            # that is the refusal of a basis access taken in the same cycle.
             if action.strobe & 1 and action.data & 0b010:
                 self.framing_error = False
             if action.strobe & 1 and action.data & 0b100:
                 self.result_overflow = False
+            if action.strobe & 1 and action.data & 0b1000:
+                self.basis_refused = False
         elif address in (LINES_ACCEPTED, LINES_DROPPED, GROUPS_LOST, INFO):
             pass
         else:
@@ -627,7 +634,7 @@ class TtpModel:
             LINES_ACCEPTED: self.lines_accepted,
             LINES_DROPPED: self.lines_dropped,
             GROUPS_LOST: self.groups_lost,
-            INFO: self.components,
+            INFO: REVISION << 4 | self.components,
         }
         if address in values:
             return OKAY, values[address]
@@ -646,6 +653,7 @@ class TtpModel:
             self.responses.append(Response(cycle, write, action.address, DECERR))
             return
         if self.busy(cycle):
+            self.basis_refused = True
             self.responses.append(Response(cycle, write, action.address, SLVERR))
             return
 

@@ -2,11 +2,15 @@
 // One transaction runs at a time, and its phase is held in the handshake flops themselves
 // (ready, request, response valid). The address is decoded a cycle after it is taken, and a
 // basis word is reached through a four-phase request to the core that holds address and data.
+// STATUS.BASIS_REFUSED is the one status bit held here: it records a basis access that ended
+// with SLVERR, and the core reset clears it, as it clears the rest of STATUS (change 1.2).
 module register_file #(
   parameter int COMPONENTS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  // the core's synchronized reset, which clears STATUS.BASIS_REFUSED
+  input  logic        core_rst_n,
 
   // Address bits 1:0 are ignored, as every register and basis word is a whole 32-bit word.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -56,6 +60,8 @@ module register_file #(
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
+  // INFO.REVISION: 0 on the 1.1 layout, 1 from the 1.2 layout on
+  localparam logic [3:0] REVISION = 4'd1;
 
   logic        write_ready;
   logic        execute;
@@ -66,6 +72,9 @@ module register_file #(
   logic        basis_hit;
   logic [2:0]  region;
   logic [31:0] register_data;
+  logic        basis_refused;
+  logic        refusal_ends;
+  logic        clear_refused;
 
   assign axil_awready = write_ready;
   assign axil_wready = write_ready;
@@ -122,11 +131,11 @@ module register_file #(
       3'd0: register_data = {31'd0, enable};
       3'd1: register_data = {11'd0, rate, 3'd0, recon_shift, 3'd0, proj_shift};
       3'd2: register_data = weights;
-      3'd3: register_data = {29'd0, status_overflow, status_framing, status_idle};
+      3'd3: register_data = {28'd0, basis_refused, status_overflow, status_framing, status_idle};
       3'd4: register_data = {16'd0, lines_accepted};
       3'd5: register_data = {16'd0, lines_dropped};
       3'd6: register_data = {16'd0, groups_lost};
-      default: register_data = {28'd0, 4'(COMPONENTS)};
+      default: register_data = {24'd0, REVISION, 4'(COMPONENTS)};
     endcase
   end
 
@@ -171,6 +180,20 @@ module register_file #(
           end
         end
       end
+    end
+  end
+
+  // STATUS.BASIS_REFUSED: set when a basis access ends with SLVERR, that is, when the core
+  // refused it because a pass or drain was running; a granted access and a DECERR leave it.
+  // W1C with axil_wstrb[0]; a refusal in the cycle of a clear wins, as for the other sticky bits.
+  assign refusal_ends = basis_req && basis_ack && basis_err;
+  assign clear_refused = execute && basis_write && register_hit && address[4:2] == 3'd3 && basis_strb[0] && basis_wdata[3];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      basis_refused <= 1'b0;
+    end else begin
+      basis_refused <= (basis_refused && !clear_refused) || refusal_ends;
     end
   end
 

@@ -158,6 +158,7 @@ module ttp #(
   ) u_register_file (
     .clk(ctrl_clk),
     .rst_n(ctrl_rst_sync_n),
+    .core_rst_n(core_rst_sync_n),
     .axil_awaddr(axil_awaddr),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),

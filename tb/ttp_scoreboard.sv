@@ -109,6 +109,8 @@ module ttp_scoreboard
   logic [15:0] lost = 0;
   bit framing = 0;
   bit overflow = 0;
+  bit refused = 0;
+  int unsigned refusals_seen = 0;
   logic [7:0] line_number = 0;
   int idle_now = 1;
 
@@ -197,6 +199,7 @@ module ttp_scoreboard
   bit response_open = 0;
   logic [1:0] expected_response = 0;
   logic [31:0] expected_data = 0;
+  bit expected_refused = 0;
   bit previous_bvalid = 0;
   bit previous_bready = 0;
   logic [1:0] previous_bresp = 0;
@@ -694,12 +697,12 @@ module ttp_scoreboard
         settings_written = cycle;
       end
       STATUS: begin
-        if (!axil_wstrb[0])
-          stimulus_fault("STATUS written without byte 0");
-        if (axil_wdata[1])
+        if (axil_wstrb[0] && axil_wdata[1])
           framing = 0;
-        if (axil_wdata[2])
+        if (axil_wstrb[0] && axil_wdata[2])
           overflow = 0;
+        if (axil_wstrb[0] && axil_wdata[3])
+          refused = 0;
       end
       default: ;
     endcase
@@ -716,6 +719,7 @@ module ttp_scoreboard
     response_open = 0;
     expected_response = OKAY;
     expected_data = 0;
+    expected_refused = refused;
     axi_reads++;
     if (basis_target(axil_araddr, component, word))
       return;
@@ -727,9 +731,16 @@ module ttp_scoreboard
       CONTROL: expected_data = {31'b0, enable};
       SHIFTS: expected_data = shifts;
       WEIGHTS: expected_data = weights;
-      INFO: expected_data = 32'(COMPONENTS);
+      INFO: expected_data = INFO_VALUE;
       default: ;
     endcase
+  endfunction
+
+  // BASIS_REFUSED is set by the edge that raises the SLVERR response, seen here one control
+  // cycle later. A core reset at this edge has cleared it again.
+  function automatic void note_refusal();
+    if (!core_reset_now)
+      refused = 1;
   endfunction
 
   // Basis access answers depend on whether a pass or drain ran while the core could see the request
@@ -742,6 +753,8 @@ module ttp_scoreboard
     okay_allowed = 0;
     error_allowed = 0;
     void'(basis_target(axi_address, component, word));
+    if (response == SLVERR)
+      note_refusal();
     for (longint t = axi_started; t <= cycle; t++) begin
       if (!busy_history[slot(t)])
         okay_allowed = 1;
@@ -806,6 +819,8 @@ module ttp_scoreboard
       fail($sformatf("read of %h answered %b, expected %b", axi_address, axil_rresp, expected_response));
       return;
     end
+    if (offset == STATUS && axil_rdata[3] !== expected_refused)
+      fail($sformatf("STATUS read %h: BASIS_REFUSED is %b, expected %b", axil_rdata, axil_rdata[3], expected_refused));
     if (offset == STATUS || offset == LINES_ACCEPTED || offset == LINES_DROPPED || offset == GROUPS_LOST) begin
       check.address = offset;
       check.value = axil_rdata;
@@ -858,8 +873,11 @@ module ttp_scoreboard
     previous_rresp = axil_rresp;
     previous_rdata = axil_rdata;
     if (ctrl_reset_now) begin
-      if (!ctrl_reset_prev)
+      if (!ctrl_reset_prev) begin
+        if (!response_open && (axil_bvalid && axil_bresp == SLVERR || axil_rvalid && axil_rresp == SLVERR))
+          note_refusal();
         control_reset_event();
+      end
       previous_write_pending = 0;
       previous_read_pending = 0;
       return;
@@ -943,7 +961,7 @@ module ttp_scoreboard
         endcase
       end
       if (check.address == STATUS) begin
-        if (!(idle_ok && framing_ok && overflow_ok) || check.value[31:3] != 0)
+        if (!(idle_ok && framing_ok && overflow_ok) || check.value[31:4] != 0)
           fail($sformatf("STATUS read %h at %0d: IDLE %s, FRAMING_ERROR %s, RESULT_OVERFLOW %s", check.value, check.last,
                          idle_ok ? "ok" : "wrong", framing_ok ? "ok" : "wrong", overflow_ok ? "ok" : "wrong"));
       end else if (!count_ok || check.value[31:16] != 0) begin
@@ -1006,6 +1024,12 @@ module ttp_scoreboard
   always @(posedge core_clk) begin
     cycle++;
     core_step();
+    if (ctrl_edge && core_reset_now)
+      refused = 0;
+    if (refusals_forced != refusals_seen) begin
+      refusals_seen = refusals_forced;
+      refused = 1;
+    end
     if (ctrl_edge)
       ctrl_step();
     run_read_checks(0);

@@ -1118,7 +1118,7 @@ module ttp_tb;
     expect_register(WEIGHTS, WEIGHTS_RESET, 32'hFFFF_FFFF, "WEIGHTS reset value");
     expect_register(STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS reset value");
     expect_counters(0, 0, 0, "reset values");
-    expect_register(INFO, 32'(COMPONENTS), 32'hF, "INFO");
+    expect_register(INFO, INFO_VALUE, 32'hFFFF_FFFF, "INFO, REVISION and COMPONENTS");
 
     note("Read-write registers and byte strobes");
     write_register(SHIFTS, 32'hFFFF_FFFF);
@@ -1145,7 +1145,7 @@ module ttp_tb;
     end
     expect_register(STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after writes");
     expect_counters(0, 0, 0, "counters after writes");
-    expect_register(INFO, 32'(COMPONENTS), 32'hF, "INFO after a write");
+    expect_register(INFO, INFO_VALUE, 32'hFFFF_FFFF, "INFO after a write");
 
     note("Undecoded offsets");
     make_basis(1);
@@ -1161,6 +1161,7 @@ module ttp_tb;
     end
     read_register(SHIFTS, data);
     read_basis_words(6);
+    expect_register(STATUS, 32'h0, BASIS_REFUSED, "BASIS_REFUSED after DECERR and granted basis accesses");
 
     note("Low address bits are ignored");
     write_register(SHIFTS + 14'h2, 32'h0003_0405);
@@ -1253,8 +1254,36 @@ module ttp_tb;
         cycles(100);
         axi_write(basis_address(0, 5), 32'hDEAD_BEEF, 4'hF, response);
         expect_response(response, SLVERR, "basis write during a pass");
+        expect_register(STATUS, BASIS_REFUSED, BASIS_REFUSED, "BASIS_REFUSED after a refused write");
+        write_register(STATUS, BASIS_REFUSED);
+        expect_register(STATUS, 32'h0, BASIS_REFUSED, "BASIS_REFUSED after write 1 to clear");
         axi_read(basis_address(0, 5), data, response);
         expect_response(response, SLVERR, "basis read during a pass");
+        expect_register(STATUS, BASIS_REFUSED, BASIS_REFUSED, "BASIS_REFUSED after a refused read");
+
+        note("BASIS_REFUSED needs a 1 in byte 0 to clear");
+        write_register(STATUS, 32'hFFFF_FFFF, 4'b1110);
+        expect_register(STATUS, BASIS_REFUSED, BASIS_REFUSED, "BASIS_REFUSED after a clear without byte 0");
+        write_register(STATUS, 32'hFFFF_FFF7);
+        expect_register(STATUS, BASIS_REFUSED, BASIS_REFUSED, "BASIS_REFUSED after a write of 0");
+        write_register(STATUS, BASIS_REFUSED, 4'b0001);
+        expect_register(STATUS, 32'h0, BASIS_REFUSED, "BASIS_REFUSED after a clear of byte 0 alone");
+
+        note("A refusal in the cycle of a clear of BASIS_REFUSED");
+        if (refusal_probes == 0) begin
+          note("not checked, since no refusal probe is bound at the register file");
+        end else begin
+          axi_write(basis_address(1, 6), 32'h1234_5678, 4'hF, response);
+          expect_response(response, SLVERR, "basis write during a pass");
+          refusal_armed = 1;
+          write_register(STATUS, BASIS_REFUSED);
+          if (refusal_armed) begin
+            fail("the refusal probe saw no clear of BASIS_REFUSED");
+            refusal_armed = 0;
+          end
+          expect_register(STATUS, BASIS_REFUSED, BASIS_REFUSED, "BASIS_REFUSED after a clear met by a refusal");
+        end
+        write_register(STATUS, BASIS_REFUSED);
       end
     join
     random_line(line);
@@ -1263,7 +1292,7 @@ module ttp_tb;
     expect_response(response, OKAY, "basis write between lines with ENABLE set");
     axi_read(basis_address(2, 40), data, response);
     expect_response(response, OKAY, "basis read between lines with ENABLE set");
-    expect_register(STATUS, 32'h0, 32'h1, "IDLE with a line stored");
+    expect_register(STATUS, 32'h0, 32'h1 | BASIS_REFUSED, "IDLE with a line stored, BASIS_REFUSED after granted accesses");
 
     note("Basis writes to word 0 with the px_sol moved one cycle at a time across the request");
     for (int offset = 0; offset < 24; offset++) begin
@@ -1286,6 +1315,26 @@ module ttp_tb;
     set_enable(0);
     wait_idle(2000, "registers end");
     read_basis_words(60);
+
+    note("BASIS_REFUSED is kept by the control reset and cleared by the core reset");
+    write_register(STATUS, 32'hE);
+    set_enable(1);
+    random_line(line);
+    fork
+      send_line(line, 0, 8);
+      begin
+        cycles(100);
+        axi_read(basis_address(2, 300), data, response);
+        expect_response(response, SLVERR, "basis read during a pass");
+      end
+    join
+    set_enable(0);
+    wait_idle(2000, "flush before the resets");
+    expect_register(STATUS, BASIS_REFUSED | 32'h1, 32'hFFFF_FFFF, "STATUS before the resets");
+    pulse_control_reset(4);
+    expect_register(STATUS, BASIS_REFUSED | 32'h1, 32'hFFFF_FFFF, "STATUS after a control reset");
+    pulse_core_reset(4);
+    expect_register(STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after a core reset");
   endtask
 
   // Flush on ENABLE clear

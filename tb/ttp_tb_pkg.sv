@@ -17,6 +17,10 @@ package ttp_tb_pkg;
   localparam logic [13:0] INFO = 14'h01C;
   localparam logic [13:0] BASIS = 14'h1000;
 
+  localparam int REVISION = 1;
+  localparam logic [31:0] INFO_VALUE = {24'd0, 4'(REVISION), 4'(COMPONENTS)};
+  localparam logic [31:0] BASIS_REFUSED = 32'h8;
+
   localparam logic [31:0] SHIFTS_RESET = 32'h0010_0909;
   localparam logic [31:0] WEIGHTS_RESET = 32'h0101_0101;
   localparam logic [31:0] SHIFTS_MASK = 32'h001F_1F1F;
@@ -47,6 +51,11 @@ package ttp_tb_pkg;
   // Reconstruction coefficient register, copied by ttp_coefficient_probe
   int unsigned coefficient_probes = 0;
   logic [1:0][47:0] recon_coefficient_copy;
+
+  // Refusal forced into the cycle of a BASIS_REFUSED clear by ttp_refusal_probe
+  int unsigned refusal_probes = 0;
+  bit refusal_armed = 0;
+  int unsigned refusals_forced = 0;
 
   function automatic logic [13:0] basis_address(int component, int word);
     return BASIS + 14'(component * 14'h800) + 14'(word * 4);
