@@ -6,7 +6,7 @@ PYTHON ?= python3
 # FLOW_OUT can name a saved run (make throughput FLOW_OUT=build/r03). A missing netlist fails.
 CHECKS_NETLIST = $(FLOW_OUT)/final.v
 
-.PHONY: gds-same ir-feeds clock-report latency latency-rtl latency-netlist throughput throughput-rtl throughput-netlist fourstate scan-shift spare-check
+.PHONY: ir-feeds clock-report latency latency-rtl latency-netlist throughput throughput-rtl throughput-netlist fourstate scan-shift spare-check
 
 # Coefficient latency on the RTL and the routed netlist
 latency: latency-rtl latency-netlist
@@ -68,6 +68,3 @@ ir-feeds: build/flow/final.odb
 	    $(IR_FEEDS)/feed_$$feed/report.json $$feed; \
 	done
 
-# The GDS, written without dates, against the committed sha256 of the release layout
-gds-same: build/flow/final.gds
-	$(PYTHON) scripts/gds_digest.py build/flow/final.gds --expect "$$(grep -v '^#' runs/layout_digest.txt)"

@@ -79,7 +79,10 @@ $(eval $(call flow_stage,4_cts.odb,cts.tcl,3_place.odb,$(FLOW_REPORT)))
 $(eval $(call flow_stage,5_1_grt.odb,global_route.tcl,4_cts.odb,$(FLOW_REPORT)))
 $(eval $(call flow_stage,5_2_route.odb,detail_route.tcl,5_1_grt.odb,$(FLOW_REPORT)))
 $(eval $(call flow_stage,5_3_eco.odb,eco.tcl,5_2_route.odb,$(FLOW_REPORT)))
+# In the changed layout's folder the final database is the metal-only change's (change.mk).
+ifneq ($(FLOW_OUT),$(CHANGE_OUT))
 $(eval $(call flow_stage,final.odb,finish.tcl,5_3_eco.odb,$(FLOW_REPORT)))
+endif
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
 
@@ -111,10 +114,10 @@ FLOW_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/p
 
 # CI runs the flow through global placement and scan stitching, which stops on an
 # unconstrained endpoint or a constraint that names nothing.
-ci-flow: $(FLOW_OUT)/3_1_global_place.odb
+ci-flow: $(BASE_OUT)/3_1_global_place.odb
 
 # Floorplan and scan targets, held on the placed database
-check-floorplan: $(FLOW_OUT)/3_place.odb
+check-floorplan: $(BASE_OUT)/3_place.odb $(BASE_OUT)/2_1_floorplan.odb
 	$(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-clean:

@@ -1425,6 +1425,101 @@ synchronously, so the flip-flop's ``RESET_B`` moves to the cluster's tie-high
 it as untested by scan.
 
 
+Change 1.2
+~~~~~~~~~~
+
+Release 1.2 adds ``STATUS.BASIS_REFUSED`` and ``INFO.REVISION`` (interface
+specification, Registers) to the 1.1 layout in metal only. The RTL gains one
+register and three small pieces of logic in ``register_file``, all on
+``ctrl_clk``:
+
+- ``basis_refused`` is set when a basis access ends with SLVERR
+  (``basis_req``, ``basis_ack`` and ``basis_err`` together, the cycle in which
+  the response is registered) and cleared by a ``STATUS`` write with
+  ``axil_wstrb[0]`` and ``wdata[3]`` set. A refusal wins over a clear in the
+  same cycle. The core's synchronized reset clears it, as it clears the rest
+  of ``STATUS``, so this one ``ctrl_clk`` flop has the core reset. The reset is
+  an ordinary timed path, like every other path between the two clocks.
+- A ``STATUS`` read loads the register into ``axil_rdata[3]``.
+- An ``INFO`` read sets ``axil_rdata[4]``, which is ``REVISION`` = 1.
+
+Resynthesizing the new RTL would move every gate, so the change is mapped by
+hand onto the 1.1 netlist. The nets that it joins were found on that netlist by
+their logic function, with random vectors on every register output, and
+sign-off's ``equiv`` proves the patched layout against the resynthesized RTL.
+The patch is ``flow/metal_change.txt``, and the stage ``6_change``
+(``flow/metal_change.tcl``) applies it to the routed 1.1 database and routes
+only the nets that it touches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Spare
+     - Output net
+     - Function
+   * - ``spare_c05_dff_0``
+     - ``u_register_file.basis_refused``
+     - the register; ``CLK`` on ``clknet_5_4__leaf_ctrl_clk``, ``RESET_B`` on
+       ``spare_c05_hi_0``, ``D`` on ``refused_next``
+   * - ``spare_c05_nand2_0``
+     - ``refused_clear_word_n``
+     - NAND of address 0x00C (``_056994_``) and ``basis_wdata[3]``
+   * - ``spare_c05_oai21_0``
+     - ``refused_hold_n``
+     - low when the register holds: set and no clear, where ``_070770_`` is
+       low for a strobed register write (``execute``, ``basis_write``,
+       register hit and ``basis_strb[0]``)
+   * - ``spare_c05_inv_0``
+     - ``refused_request_acked``
+     - ``basis_req`` and ``basis_ack``, from ``_056210_``
+   * - ``spare_c05_buf_0``, ``_1``
+     - ``refused_error_delayed``
+     - ``basis_err`` delayed for hold (below)
+   * - ``spare_c05_nand2_1``
+     - ``refused_end_n``
+     - low when a refusal ends
+   * - ``spare_c05_aoi21_0``
+     - ``refused_next``
+     - next state, zero while the core reset is asserted (``_054286_``)
+   * - ``spare_c05_nor2_0``
+     - ``status_read``
+     - ``execute`` with a register hit (``_056454_`` inverted) at address
+       0x00C (``_057067_`` inverted)
+   * - ``spare_c05_mux2_0``
+     - ``rdata3_next``
+     - the register in place of ``axil_rdata[3]``'s old next state on a
+       ``STATUS`` read
+   * - ``spare_c47_nor2_0``
+     - ``info_read_high``
+     - ``execute`` with a register hit (``net13995`` inverted) and
+       ``address[4]`` (``_056572_`` inverted)
+   * - ``spare_c47_aoi21_0``, ``spare_c47_inv_0``
+     - ``rdata4_next``
+     - ``axil_rdata[4]``'s old next state, or 1 when ``info_read_high`` and
+       ``address[3:2]`` = 3 (``_057026_``)
+
+The change takes 13 spares: 10 of cluster 05, which lies in the middle of the
+register file's flops at (1276, 68) um, and 3 of cluster 47 at (1376, 144) um,
+next to the inverted register-hit buffer and the address-7 decode. Every load
+it adds to an existing net keeps that net at eight loads or fewer. The two
+register-file flops ``axil_rdata[3]`` and ``axil_rdata[4]`` move their ``D`` to
+the new nets, and their old next-state nets now feed the MUX2 and the AOI21.
+
+``basis_err`` is launched by ``core_clk`` and caught by the new ``ctrl_clk``
+flop through two gates, and its hold check carries the 0.25 ns uncertainty
+between the clocks. Straight through, the flow's extracted timing gave it
++0.030 ns at the fast corner, so it passes the cluster's two spare buffers,
+which bring it to about +0.1 ns, close to the block's worst hold figure.
+
+The register joins scan chain 7, the ``ctrl_clk`` chain, at its nearest
+point: ``SCD`` takes the net of ``axil_rdata[24]``'s ``Q``, ``basis_req``'s
+``SCD`` moves to the new register's ``Q``, and ``SCE`` joins ``net16818``, a
+``scan_en`` branch with five loads. Chain 7 is then 142 flops long, and no
+flop of the change is untested by scan. No cell was added, removed, resized or
+moved, the fill included.
+
+
 Reference model
 ===============
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Checks the spare cells of a placed or routed DEF against the spare plan."""
+"""Checks the spare cells of a placed or routed DEF against the spare plan and the metal change that uses some."""
 
 import argparse
 import math
@@ -40,6 +40,7 @@ COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)([^;]*);")
 PLACEMENT = re.compile(r"\+\s*(PLACED|FIXED|COVER|UNPLACED)\b(?:\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+))?")
 NET_OPTION = re.compile(r"\s\+\s")
 NET_USE = re.compile(r"\+\s*USE\s+(\w+)")
+PORT = re.compile(r"\s*-\s+(\S+)\s[^;]*?\+\s*DIRECTION\s+(\w+)")
 
 
 class ReadError(Exception):
@@ -92,6 +93,22 @@ def read_plan(path):
     if len({kind["name"] for kind in kinds}) != len(kinds):
         raise ReadError(f"{path} names a kind twice")
     return kinds, clusters, bound
+
+
+def read_change(path):
+    """Steps of a metal change as (line, verb, instance, pin, net or None), and the lines not understood."""
+    steps, unreadable = [], []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] == "connect" and len(words) == 4:
+            steps.append((number, *words))
+        elif words[0] == "cut" and len(words) == 3:
+            steps.append((number, *words, None))
+        else:
+            unreadable.append(f"line {number}: {line.strip()}")
+    return steps, unreadable
 
 
 def read_lefs(paths):
@@ -160,11 +177,19 @@ class Layout:
             raise ReadError("no ROW lines")
         self.core_bottom = min(rows)
 
+        self.port_direction = {}
+        if "\nPINS " in text:
+            _, body = section(text, "PINS")
+            for statement in body.split(";"):
+                port = PORT.match(statement)
+                if port:
+                    self.port_direction[port.group(1)] = port.group(2)
+
         count, body = section(text, "COMPONENTS")
         self.components = {}
         unknown = {}
         for match in COMPONENT.finditer(body):
-            name, master = unescape(match.group(1)), match.group(2)
+            name, master = match.group(1), match.group(2)
             placement = PLACEMENT.search(match.group(3))
             if master not in masters:
                 unknown[master] = unknown.get(master, 0) + 1
@@ -197,13 +222,13 @@ class Layout:
                 continue
             if words[0] != "-" or len(words) < 2 or (len(words) - 2) % 4:
                 raise ReadError(f"unreadable net statement: {' '.join(words[:8])}")
-            net = unescape(words[1])
+            net = words[1]
             use = NET_USE.search(statement, option.start(), option.start() + 400) if option else None
             pins = []
             for index in range(2, len(words), 4):
                 if words[index] != "(" or words[index + 3] != ")":
                     raise ReadError(f"unreadable connection in net {net}")
-                pins.append((unescape(words[index + 1]), words[index + 2]))
+                pins.append((words[index + 1], words[index + 2]))
             supply = use is not None and use.group(1) in ("POWER", "GROUND")
             self.nets[net] = (pins, supply)
             if supply:
@@ -230,7 +255,7 @@ class Spare:
 
 
 class Check:
-    def __init__(self, layout, masters, kinds, clusters, bound):
+    def __init__(self, layout, masters, kinds, clusters, bound, change=None):
         self.layout, self.masters = layout, masters
         self.kinds = {kind["name"]: kind for kind in kinds}
         self.clusters, self.bound = clusters, bound
@@ -254,6 +279,12 @@ class Check:
             self.spares[name] = Spare(name, master, status, box, match.group(1), role, polarity)
         self.gates = [spare for spare in self.spares.values() if spare.role != "tie"]
         self.ties = [spare for spare in self.spares.values() if spare.role == "tie"]
+
+        # A spare that the change names is in use, and the plan no longer holds for it.
+        self.change = change
+        self.used = {inst for _, _, inst, _, _ in change[0] if inst.startswith("spare_")} if change else set()
+        self.unused = [spare for spare in self.gates if spare.name not in self.used]
+        self.unused_word = "unused " if self.used else ""
 
     def pins(self, master, direction):
         return [name for name, pin in self.masters[master]["pins"].items()
@@ -376,6 +407,119 @@ class Check:
             return self.result("clusters", False, f"{listed(problems)}; {text}", problems)
         return self.result("clusters", True, f"every cluster complete and every spare FIXED; {text}")
 
+    def plan_problem(self, spare):
+        """How a spare differs from the plan in cluster, name or master, or None."""
+        if spare.cluster not in self.clusters:
+            return f"cluster {spare.cluster} is not in the plan"
+        if spare.role == "tie":
+            if spare.polarity is None or f"tie{spare.polarity}" != spare.name.split("_")[2]:
+                return f"{spare.master} is no tie of that polarity"
+            return None
+        kind = self.kinds[spare.role]
+        if int(spare.name.rsplit("_", 1)[1]) >= kind["count"]:
+            return f"the plan has {kind['count']} {kind['name']} per cluster"
+        if spare.master != kind["master"]:
+            return f"{spare.master}, not {kind['master']}"
+        return None
+
+    def drives(self, inst, pin):
+        if inst == "PIN":
+            return self.layout.port_direction.get(pin) == "INPUT"
+        return self.direction(inst, pin) == "OUTPUT"
+
+    def used_spares(self):
+        steps, unreadable = self.change
+        problems = [("line not understood", text) for text in unreadable]
+
+        # What the patch asks of each pin, the last step winning as in the flow
+        wanted = {}
+        for number, verb, inst, pin, net in steps:
+            master = self.layout.components.get(inst, (None,))[0]
+            if master is None:
+                problems.append(("no such instance", f"line {number}: {inst}"))
+            elif self.masters[master]["pins"].get(pin, {"use": "POWER"})["use"] in ("POWER", "GROUND"):
+                problems.append(("no such signal pin", f"line {number}: {inst} ({master}) {pin}"))
+            else:
+                wanted[(inst, pin)] = net
+
+        for name in sorted(self.used & self.layout.components.keys()):
+            spare = self.spares.get(name)
+            problem = self.plan_problem(spare) if spare else "not named as the plan names spares"
+            if problem:
+                problems.append(("not a spare of the plan", f"{name} ({problem})"))
+
+        for (inst, pin), net in wanted.items():
+            now = self.layout.net_of.get((inst, pin))
+            if net is None and now is not None:
+                problems.append(("cut pin still on a net", f"{inst} {pin} on {now}"))
+            elif net is not None and now != net:
+                lacks = "" if net in self.layout.nets else ", which the layout lacks"
+                problems.append(("off the patch's net", f"{inst} {pin} on {now or 'no net'}, not {net}{lacks}"))
+
+        # Pins of a used spare that the patch leaves alone keep their plan wiring.
+        for name in sorted(self.used & self.spares.keys()):
+            spare = self.spares[name]
+            if spare.role == "tie":
+                continue
+            for pin in self.pins(spare.master, "INPUT"):
+                if (name, pin) in wanted:
+                    continue
+                net = self.layout.net_of.get((name, pin))
+                if net is None:
+                    problem = "floating"
+                elif pin == CLOCK_PIN and self.is_flop(spare):
+                    problem = self.clock_problem(net)
+                else:
+                    problem = (self.tie_net_problem(net, spare) or (None, None))[1]
+                if problem:
+                    problems.append(("untouched pin of a used spare off the plan", f"{name} {pin} {problem}"))
+            for pin in self.pins(spare.master, "OUTPUT") + self.pins(spare.master, "INOUT"):
+                net = self.layout.net_of.get((name, pin))
+                if (name, pin) not in wanted and net is not None and len(self.layout.nets[net][0]) > 1:
+                    problems.append(("untouched pin of a used spare off the plan", f"{name} {pin} drives {net}"))
+
+        # Every net the patch connects has one driver and some load. A new net with no driver is
+        # often a misspelt existing one, such as a bus bit written without its backslashes.
+        targets = sorted({net for net in wanted.values() if net is not None and net in self.layout.nets})
+        for net in targets:
+            pins, supply = self.layout.nets[net]
+            drivers = [f"{inst} {pin}" for inst, pin in pins if self.drives(inst, pin)]
+            if supply:
+                problems.append(("supply net in the patch", net))
+            elif not drivers:
+                twins = [other for other in self.layout.nets if other != net and unescape(other) == unescape(net)]
+                beside = f", beside {twins[0]} of the layout" if twins else ""
+                held = listed([f"{inst} {pin}" for inst, pin in pins])
+                problems.append(("net of the change with no driver", f"{net} with {held}{beside}"))
+            elif len(drivers) > 1:
+                problems.append(("net of the change with several drivers", f"{net} driven by {', '.join(drivers)}"))
+            elif len(pins) == 1:
+                problems.append(("net of the change with no load", f"{net} driven by {drivers[0]}"))
+
+        # Use by cluster and kind, in the plan's order of kinds
+        tally = {}
+        for name in self.used & self.spares.keys():
+            spare = self.spares[name]
+            role = spare.name.split("_")[2] if spare.role == "tie" else spare.role
+            roles = tally.setdefault(spare.cluster, {})
+            roles[role] = roles.get(role, 0) + 1
+        rank = {role: index for index, role in enumerate([*self.kinds, "tiehi", "tielo"])}
+        clusters = []
+        for number, roles in sorted(tally.items()):
+            kinds = sorted(roles, key=lambda role: rank.get(role, len(rank)))
+            clusters.append(f"cluster {number} " + ", ".join(f"{role} {roles[role]}" for role in kinds))
+        total = sum(sum(roles.values()) for roles in tally.values())
+        cuts = sum(1 for net in wanted.values() if net is None)
+        text = f"{total} spare{'s' if total != 1 else ''} used by the change"
+        if clusters:
+            text += ": " + "; ".join(clusters)
+        if problems:
+            return self.result("used", False, f"{grouped(problems)}; {text}",
+                               [f"{cause}: {detail}" for cause, detail in problems])
+        return self.result("used", True, f"{text}; {len(wanted) - cuts} pins on the patch's nets and {cuts} cut, "
+                                         f"{len(targets)} nets of the change with one driver and a load each; "
+                                         f"the spares it does not name are held to the plan by the other items")
+
     def describe(self, net):
         pins, _ = self.layout.nets[net]
         drivers = [f"{inst} {pin}" for inst, pin in pins if inst != "PIN" and self.direction(inst, pin) == "OUTPUT"]
@@ -413,7 +557,7 @@ class Check:
         if not self.need_spares("inputs tied"):
             return False
         problems, checked, nets = [], 0, set()
-        for spare in sorted(self.gates, key=lambda spare: spare.name):
+        for spare in sorted(self.unused, key=lambda spare: spare.name):
             for pin in sorted(self.pins(spare.master, "INPUT")):
                 if pin == CLOCK_PIN and self.is_flop(spare):
                     continue
@@ -427,8 +571,10 @@ class Check:
                     problems.append((problem[0], f"{spare.name} {pin} {problem[1]}"))
                 nets.add(net)
 
-        fanout = 0
-        for tie in self.ties:
+        # Loads of used spares count against the limit too.
+        fanout, idle = 0, []
+        for tie in sorted(self.ties, key=lambda tie: tie.name):
+            loads = 0
             for pin in self.pins(tie.master, "OUTPUT"):
                 net = self.layout.net_of.get((tie.name, pin))
                 if net is None:
@@ -437,12 +583,16 @@ class Check:
                 fanout = max(fanout, loads)
                 if loads > MAX_TIE_LOADS:
                     problems.append((f"tie net over {MAX_TIE_LOADS} loads", f"{net} with {loads}"))
+            if not loads:
+                idle.append(tie.name)
         if problems:
             return self.result("inputs tied", False, f"{grouped(problems)}; {checked} inputs checked",
                                [f"{cause}: {text}" for cause, text in problems])
-        return self.result("inputs tied", True, f"all {checked} inputs of {len(self.gates)} spares on "
-                                                f"{len(nets)} tie nets of their own cluster and polarity; "
-                                                f"at most {fanout} loads per tie (limit {MAX_TIE_LOADS})")
+        text = (f"all {checked} inputs of {len(self.unused)} {self.unused_word}spares on {len(nets)} tie nets of "
+                f"their own cluster and polarity; at most {fanout} loads per tie (limit {MAX_TIE_LOADS})")
+        if idle:
+            text += f"; {len(idle)} tie cell{'s' if len(idle) > 1 else ''} without loads ({listed(idle)})"
+        return self.result("inputs tied", True, text, [f"tie cell without loads: {name}" for name in idle])
 
     def clock_problem(self, net):
         """Why a flop's clock net is not a leaf of the spare clock's tree, or None."""
@@ -472,7 +622,7 @@ class Check:
         if not self.need_spares("outputs open"):
             return False
         problems, checked, alone = [], 0, 0
-        for spare in sorted(self.gates, key=lambda spare: spare.name):
+        for spare in sorted(self.unused, key=lambda spare: spare.name):
             for pin in self.pins(spare.master, "OUTPUT") + self.pins(spare.master, "INOUT"):
                 checked += 1
                 net = self.layout.net_of.get((spare.name, pin))
@@ -485,14 +635,15 @@ class Check:
         if problems:
             return self.result("outputs open", False, f"{len(problems)} of {checked} outputs connected: "
                                                       f"{listed(problems)}", problems)
-        return self.result("outputs open", True, f"all {checked} outputs open ({checked - alone} on no net, "
+        of = " of unused spares" if self.used else ""
+        return self.result("outputs open", True, f"all {checked} outputs{of} open ({checked - alone} on no net, "
                                                  f"{alone} alone on a net)")
 
     def clock_and_scan(self):
         if not self.need_spares("clock and scan"):
             return False
         problems = []
-        flops = [spare for spare in sorted(self.gates, key=lambda spare: spare.name) if self.is_flop(spare)]
+        flops = [spare for spare in sorted(self.unused, key=lambda spare: spare.name) if self.is_flop(spare)]
         if not flops:
             problems.append(("flip-flops", "none in the layout"))
         for flop in flops:
@@ -512,9 +663,10 @@ class Check:
                 if outside:
                     problems.append((f"{pin} on a functional net", f"{flop.name} {pin} on {net} with {outside[0]}"))
 
-        # Every net that touches a spare, or is named as one, from the nets' side
+        # Every net that touches an unused spare, or is named as one, from the nets' side
         spare_nets = {net for (inst, pin), net in self.layout.net_of.items()
-                      if inst in self.spares and not (pin == CLOCK_PIN and self.is_flop(self.spares[inst]))}
+                      if inst in self.spares and inst not in self.used
+                      and not (pin == CLOCK_PIN and self.is_flop(self.spares[inst]))}
         spare_nets |= {net for net in self.layout.nets if net.startswith("spare_")}
         for net in sorted(spare_nets):
             pins, supply = self.layout.nets[net]
@@ -525,9 +677,9 @@ class Check:
                 more = f" and {len(outside) - 1} more" if len(outside) > 1 else ""
                 problems.append(("spare net joined to the logic", f"{net} with {outside[0]}{more}"))
         problems += [("pin on two nets", text) for text in self.layout.doubled]
-        text = (f"{len(flops)} flip-flops with {CLOCK_PIN} on {SPARE_CLOCK}'s tree behind no clock gate, and "
-                f"{', '.join(SCAN_PINS)} on no functional net; {len(spare_nets)} spare nets hold no other "
-                f"cell or block pin")
+        text = (f"{len(flops)} {self.unused_word}flip-flops with {CLOCK_PIN} on {SPARE_CLOCK}'s tree behind no "
+                f"clock gate, and {', '.join(SCAN_PINS)} on no functional net; {len(spare_nets)} spare nets hold no "
+                f"other cell or block pin")
         if problems:
             return self.result("clock and scan", False, grouped(problems),
                                [f"{cause}: {text}" for cause, text in problems])
@@ -554,7 +706,7 @@ class Check:
         worst = {}
         details = []
         for kind in self.kinds:
-            spots = [spare.centre() for spare in self.gates if spare.role == kind and spare.box is not None]
+            spots = [spare.centre() for spare in self.unused if spare.role == kind and spare.box is not None]
             if not spots:
                 worst[kind] = (math.inf, None)
                 continue
@@ -575,12 +727,16 @@ class Check:
 
         missing = [kind for kind, (value, _) in worst.items() if value == math.inf]
         if missing:
-            return self.result("distance", False, f"no spare of kind {', '.join(missing)}", details)
+            return self.result("distance", False, f"no {self.unused_word}spare of kind {', '.join(missing)}", details)
         kind = max(worst, key=lambda name: worst[name][0])
         value, cell = worst[kind]
         text = (f"farthest of {len(logic)} logic cells is {cell[0]} "
                 f"({self.layout.components[cell[0]][0]}, centre at ({cell[1] * self.um:.1f}, "
-                f"{cell[2] * self.um:.1f}) um), {value:.1f} um from the nearest {kind}; bound {self.bound:g} um")
+                f"{cell[2] * self.um:.1f}) um), {value:.1f} um from the nearest {self.unused_word}{kind}; "
+                f"bound {self.bound:g} um")
+        if self.used:
+            text += (f" (the {len(self.used & self.spares.keys())} spares used by the change are no longer "
+                     f"available and not counted)")
         return self.result("distance", value <= self.bound, text, details)
 
     def keep_outs(self):
@@ -624,6 +780,8 @@ def main():
     parser.add_argument("--plan", default="flow/spares.txt")
     parser.add_argument("--lef", action="append", help="LEF with cell sizes and pins (repeat; default: "
                                                        "the standard cells and the two SRAMs)")
+    parser.add_argument("--change", default="flow/metal_change.txt",
+                        help="metal change whose spares are in use, or none for a layout without one")
     parser.add_argument("--out", default="build/checks/spares")
     args = parser.parse_args()
     out = Path(args.out)
@@ -634,6 +792,8 @@ def main():
         kinds, clusters, bound = read_plan(args.plan)
         stage = "LEF"
         masters = read_lefs(args.lef or DEFAULT_LEFS)
+        stage = "change"
+        change = None if args.change == "none" else read_change(args.change)
         stage = "DEF"
         layout = Layout(args.def_path, masters)
     except Exception as error:
@@ -644,15 +804,18 @@ def main():
         (out / "report.txt").write_text("\n".join(lines) + "\n")
         return 1
 
-    check = Check(layout, masters, kinds, clusters, bound)
-    items = [("count", check.count), ("clusters", check.cluster_layout), ("inputs tied", check.inputs_tied),
-             ("outputs open", check.outputs_open), ("clock and scan", check.clock_and_scan),
-             ("distance", check.distance), ("keep-outs", check.keep_outs)]
+    check = Check(layout, masters, kinds, clusters, bound, change)
+    items = [("count", check.count), ("clusters", check.cluster_layout)]
+    if change:
+        items.append(("used", check.used_spares))
+    items += [("inputs tied", check.inputs_tied), ("outputs open", check.outputs_open),
+              ("clock and scan", check.clock_and_scan), ("distance", check.distance), ("keep-outs", check.keep_outs)]
     passed = all([check.run(item, function) for item, function in items])
     verdict = "SPARES PASS" if passed else "SPARES FAIL"
     print(verdict)
 
-    report = [f"Spare check of {args.def_path} against {args.plan}", ""] + check.lines + [verdict]
+    against = f"{args.plan} and the change {args.change}" if change else args.plan
+    report = [f"Spare check of {args.def_path} against {against}", ""] + check.lines + [verdict]
     for item, details in check.details:
         report += ["", f"{item}:"] + [f"  {detail}" for detail in details]
     (out / "report.txt").write_text("\n".join(report) + "\n")

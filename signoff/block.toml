@@ -134,7 +134,7 @@ name = "topmetal1_tracks"
 build = "openroad -no_init -no_splash -exit tests/faults/topmetal1_tracks.tcl"
 command = "openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
 says = "FAIL  tracks"
-needs = ["build/flow/3_place.odb", "build/flow/2_1_floorplan.odb"]
+needs = ["build/base/3_place.odb", "build/base/2_1_floorplan.odb"]
 
 # The abstract LEF's pins without their own metal, so the wire that leaves each pin lies
 # in its corridor, uncovered
@@ -193,12 +193,22 @@ command = "python3 scripts/check_spares.py --def build/flow/final.def --out buil
 says = "FAIL clusters: cluster 30 has no cells"
 needs = ["build/flow/final.def"]
 
-# The design's bench with a probe bound into the reconstruction, which checks the 7-cycle
-# coefficient latency of every line. The probe reaches inside the design, which the design's
-# own bench may not, and binds only where the RTL's module names exist.
+# The core reset's input of the new STATUS.BASIS_REFUSED next-state AOI21 back on its
+# tie-low, as if the layout had missed that line of the metal change
+[[fault]]
+name = "spare_used_pin_on_tie"
+build = "python3 tests/faults/damage_spares.py build/flow/final.def build/flow/final.def --back-to-tie"
+command = "python3 scripts/check_spares.py --def build/flow/final.def --out build/checks/spares"
+says = "FAIL used: off the patch's net"
+needs = ["build/flow/final.def"]
+
+# The design's bench with two probes, which reach inside the design where the design's own
+# bench may not, and bind only where the RTL's module names exist. One in the reconstruction
+# checks the 7-cycle coefficient latency of every line. One in the register file forces a
+# refusal into the cycle of a BASIS_REFUSED clear, which the pins can never bring together.
 [[extra_bench]]
 top = "ttp_tb"
-files = ["tb/ttp_tb_pkg.sv", "tb/ttp_coefficient_probe.sv", "tb/ttp_scoreboard.sv", "tb/ttp_tb.sv"]
+files = ["tb/ttp_tb_pkg.sv", "tb/ttp_coefficient_probe.sv", "tb/ttp_refusal_probe.sv", "tb/ttp_scoreboard.sv", "tb/ttp_tb.sv"]
 plusargs = ["+test=workload", "+test=vectors +case=sustained", "+test=vectors +case=spaced", "+test=vectors +case=rounding", "+test=framing", "+test=backpressure", "+test=registers", "+test=flush", "+test=settings", "+test=resets", "+test=random +seed=1", "+test=random +seed=2"]
 
 # Committed hand-off views, rebuilt by make views

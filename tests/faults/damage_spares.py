@@ -108,6 +108,22 @@ def floating(text, target):
     return apply(text, [removal(text, position, token)]), f"{inst} {pin} taken off its net"
 
 
+def back_to_tie(text, target):
+    pin_part, _, net = target.partition("=")
+    inst, pin = pin_part.split("/")
+    token = f"( {inst} {pin} )"
+    _, _, position = statement_of(text, token)
+    for start, _, head in statements(text, "NETS"):
+        words = head.split()
+        if len(words) > 1 and words[1] == net:
+            name_end = start + head.index(net) + len(net)
+            break
+    else:
+        raise ValueError(f"no net {net}")
+    edits = [(name_end, name_end, f" {token}"), removal(text, position, token)]
+    return apply(text, edits), f"{inst} {pin} moved onto the tie net {net}"
+
+
 def drop_cluster(text, number):
     prefix = f"spare_c{number}_"
     header, end = section(text, "COMPONENTS")
@@ -148,6 +164,8 @@ def main():
                         help="take a spare input off its net")
     action.add_argument("--drop-cluster", nargs="?", const="30", metavar="CC",
                         help="delete every cell of a cluster and its connections")
+    action.add_argument("--back-to-tie", nargs="?", const="spare_c05_aoi21_0/B1=spare_c05_lo_1",
+                        metavar="INST/PIN=NET", help="move a pin that the metal change connects back onto a tie net")
     args = parser.parse_args()
 
     text = Path(args.layout).read_text()
@@ -156,6 +174,8 @@ def main():
             damaged, what = tie_to_signal(text, args.tie_to_signal)
         elif args.floating:
             damaged, what = floating(text, args.floating)
+        elif args.back_to_tie:
+            damaged, what = back_to_tie(text, args.back_to_tie)
         else:
             damaged, what = drop_cluster(text, args.drop_cluster)
     except ValueError as error:
