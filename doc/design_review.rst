@@ -523,3 +523,66 @@ dates, and closes the layout again. W2 and W3 stay listed.
        ``spare_input_on_signal``, ``spare_input_floating`` and
        ``spare_cluster_missing``; sign-off in every mode on the closed
        layout
+
+
+Review of release 1.1
+=====================
+
+The review read the landed release 1.1 and asked what a first metal-only
+change on its base layers needs. Y1 to Y4 are the findings. Y1 is serious
+because a base-layer miss cannot be mended in metal, and Y2 is the change
+itself. Release 1.2 is that change (run r11). Y3 and Y4 need new base layers
+and wait for a power-recovery release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The kit's extra DRC rules last ran on the 1.0 layout (run r07).
+       Since then 1,045 spares were added and every cell moved, and a rule
+       missed in the base layers cannot be mended in metal.
+     - serious
+     - The extra rules run to completion on the 1.2 layout, whose base
+       layers are 1.1's, with ``signoff/ttp_extra_rules.toml``.
+     - run r12 on the 1.2 layout: 862 rules, no marker, 6,053 s
+   * - Y2
+     - No change had used a spare, so the plan's clock move to a
+       ``ctrl_clk`` leaf, the reset through the tie-high, the tie fanout
+       headroom and the 350 um bound were claims.
+     - serious
+     - Release 1.2 adds ``STATUS.BASIS_REFUSED`` and ``INFO.REVISION`` with
+       13 spares of clusters 05 and 47 (specification, Change 1.2). The
+       register moved ``CLK`` to ``clknet_5_4__leaf_ctrl_clk`` (5 loads, so
+       6 after), ``RESET_B`` to its cluster's tie-high, and joined scan
+       chain 7. Two of the plan's words did not hold: the ``ctrl_clk`` leaf
+       nets are ``clknet_5_*__leaf_ctrl_clk``, driven by
+       ``clkbuf_5_*__f_ctrl_clk``, not ``clkbuf_leaf_*``, and the spares and
+       tie nets are dont_touch, so the change stage lifts the flag for each
+       edit.
+     - sign-off with ``[frozen]`` keeping ``base_layers``, ``placement``,
+       ``pins``, ``pin_order``, ``outline``, TopVia1 and TopMetal1;
+       ``equiv`` against the resynthesized RTL; ``make mask-diff``;
+       ``make spare-check`` with the used spares held to the patch
+   * - Y3
+     - The 110 spare flip-flops and 31 clock leaf buffers that drive only
+       them load ``core_clk``'s ungated root with 1.3 mW, and the spare mix
+       has no clock gate.
+     - lesser
+     - None in 1.2, which keeps the base layers. A power-recovery release
+       with new base layers can hang the spares on existing leaves or behind
+       a spare clock gate.
+     - not covered
+   * - Y4
+     - The flow repairs the scan mux paths at the functional period with
+       ``scan_en`` free, so setup repair spends cells on paths that only
+       shift at 40 ns.
+     - lesser
+     - None in 1.2. A power-recovery release can repair ``func`` with
+       ``scan_en`` held and the scan modes in their own constraints.
+     - not covered

@@ -14,11 +14,71 @@ them.
 The corners named below are slow (1.08 V, 125 C, maximum RC), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Timing includes 5% OCV.
 
-The figures of these notes come from release 1.1, commit ee344d9. ``make
+Release 1.2 changed the metal and via layers of release 1.1 and nothing
+below them (Release 1.2, below). The figures of these notes come from release
+1.1, commit ee344d9, where a table or paragraph does not name 1.2. ``make
 views-check``, ``make chip-trial``, ``make clock-report`` and ``make
 ir-feeds`` ran on the working build of that flow, whose GDS has the same
 sha256 as the clean-checkout release build's, and ``make scan-shift`` and
-sign-off's figures are those of the release build.
+sign-off's figures are those of the release build. On 1.2, ``make
+views-check``, ``make chip-trial`` and ``make scan-shift`` ran again on the
+working build, and ``make clock-report`` and ``make ir-feeds`` did not.
+
+
+Release 1.2
+===========
+
+Release 1.2 adds ``STATUS.BASIS_REFUSED`` and ``INFO.REVISION`` (interface
+specification, Registers) with 13 spare cells, wired in metal. For a chip
+that already holds the 1.1 block, only these masks change:
+
+.. list-table:: Masks of release 1.2 against 1.1 (``make mask-diff``)
+   :header-rows: 1
+
+   * - Mask
+     - Shapes only in 1.2
+     - Shapes only in 1.1
+   * - Metal1
+     - 8
+     - 3
+   * - Via1
+     - 24
+     - 12
+   * - Metal2
+     - 145
+     - 121
+   * - Via2
+     - 103
+     - 69
+   * - Metal3
+     - 67
+     - 30
+   * - Via3
+     - 21
+     - 2
+   * - Metal4
+     - 12
+     - 2
+   * - Via4
+     - 6
+     - 2
+   * - Metal5
+     - 3
+     - 1
+
+The counts are merged polygons of the difference of the two GDS files. Every
+other layer, TopVia1 and TopMetal1 included, and every cell instance is the
+same. The outline, pins, pin order, supply straps and abstract LEF are those
+of 1.1, so the chip's floorplan and routing do not change. The Liberty models
+were written again. Their figures moved by a few ps on the outputs next to the
+change (``axil_rdata[24]`` gains a scan load) and on a few input constraints,
+and the block's worst slacks are those of 1.1 (+0.673 ns setup at slow,
++0.080 ns hold at fast). On the 1.2 views the views check passed all 158
+checks, and the chip-level trial passed in all three modes with +1.464 ns
+setup at slow and +0.132 ns hold at fast.
+
+Software tells the two layouts apart by ``INFO``, which reads 0x0000_0013 on
+1.2 and 0x0000_0003 on 1.1.
 
 
 Clocks
@@ -339,6 +399,12 @@ The SRAMs are not cleared by any reset, and a scan test can overwrite them.
 After power-up or a scan test, software must load the whole basis with
 ``ENABLE`` clear before it sets ``ENABLE``.
 
+A basis load that meets a running pass gets SLVERR on the refused words. From
+release 1.2 on, ``STATUS.BASIS_REFUSED`` records any such refusal, so a loader
+can check one bit after the whole load instead of every response, and clear
+it by writing 1. Check ``INFO.REVISION`` first: on 1.1 the bit reads 0
+always.
+
 The basis is long-lived state with no error correction. To check or reload it,
 software clears ``ENABLE``, waits for ``STATUS.IDLE``, reads it back or writes
 it, and sets ``ENABLE`` again. While ``ENABLE`` is set, basis accesses are
@@ -352,7 +418,9 @@ Scan and memory test
 ====================
 
 Scan was inserted by the flow into eight chains, which hold all 3,075 flops
-of the design. The 110 spare flip-flops are on no chain.
+of the 1.1 design. Release 1.2 adds the ``STATUS.BASIS_REFUSED`` register,
+a spare flip-flop, to chain 7, which is then 142 flops long. The other 109
+spare flip-flops are on no chain.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes the two
 clocks.
 
@@ -370,7 +438,7 @@ clocks.
      - 414
    * - 7
      - ``ctrl_clk``
-     - 141
+     - 141 (142 on 1.2)
 
 For shifting, ``scan_en`` and ``scan_mode`` are both 1, and the tester drives
 both clock pins at 25 MHz (40 ns) in phase. ``scan_en`` selects the scan input
@@ -436,7 +504,8 @@ positions, the layers that a change may use and how a spare flip-flop is
 taken into use. The spare flip-flops sit on ``core_clk``'s tree and are held
 in reset, and no spare is on a scan chain. The views carry them as ordinary
 cells. They draw leakage and, for the flip-flops, clock power, which the
-figures of these notes include.
+figures of these notes include. Release 1.2 uses 13 of them, 10 in cluster 05
+and 3 in cluster 47 (specification, Change 1.2), and 1,032 remain.
 
 
 Hand-off views

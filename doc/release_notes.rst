@@ -2,6 +2,76 @@
 Timing-tool processor: release notes
 =========================================
 
+Release 1.2
+===========
+
+Release 1.2 is a functional change in metal only on the base layers of
+release 1.1. It adds ``STATUS.BASIS_REFUSED``, a sticky bit that records a
+basis access refused with SLVERR, and ``INFO.REVISION``, which reads 1 (0 on
+1.1), so that software can tell whether the bit exists. The change takes 13
+of the 1.1 spares, in clusters 05 and 47, and changes nine masks: Metal1 to
+Metal5 and Via1 to Via4. Every base layer, every cell and its place, the fill,
+the clock-tree cells, the outline, the pins and the pin order are those of
+1.1 (run r11).
+
+The release is commit b136cda. ``make signoff`` from a clean checkout with
+an empty ``build/`` gave SIGNOFF PASS in the functional, shift and capture
+modes at every corner, with ``[frozen]`` keeping the base layers, and
+``signoff run signoff/ttp.toml --release`` on the same build gave SIGNOFF
+PASS. The base that the flow rebuilds from the RTL of fcf8f77 has the sha256
+of release 1.1 (``5924a1c6...``), and the 1.2 GDS has the sha256
+``534f07e3b13c50bec9b58a50cb0e82b1190b4b92e06e5fb5b90d55298ad9ccd8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - setup at slow, functional
+     - +0.673 ns
+     - +0.673 ns
+   * - hold at fast
+     - +0.080 ns
+     - +0.080 ns
+   * - worst setup and hold through the changed nets
+     - none
+     - +3.397 ns and +0.107 ns
+   * - power on the workload
+     - 36.03 mW
+     - 36.03 mW
+   * - spares in use
+     - 0
+     - 13 of 1,045
+   * - scan chain 7
+     - 141 flops
+     - 142 flops
+
+Changed
+-------
+
+* Function: ``STATUS[3]`` ``BASIS_REFUSED``, sticky and write 1 to clear,
+  set by a basis access that ends with SLVERR and reset by the core reset.
+  ``INFO[7:4]`` ``REVISION`` = 1. The RTL changes for this function only, and
+  the RTL of fcf8f77 stays the RTL of the base layers.
+* Flow: the base is built in ``build/base`` from fcf8f77's RTL, and ``make
+  gds-same`` holds its GDS to release 1.1's sha256. The stage ``6_change``
+  applies the patch ``flow/metal_change.txt`` to the routed base and routes
+  only the 36 nets that it changes. No cell is added, removed, resized or
+  moved, and no timing repair runs.
+* Checks: sign-off ``[frozen]`` keeps ``base_layers``, ``placement``,
+  ``pins``, ``pin_order``, ``outline``, TopVia1 and TopMetal1, and ``equiv``
+  proves the patched layout against the resynthesized RTL. ``make
+  mask-diff`` compares the GDS with the base layer by layer and fails on any
+  base-layer or cell difference. ``make spare-check`` holds the used spares to
+  the patch and every unused spare to the plan, and a fourth planted fault
+  (``spare_used_pin_on_tie``) fails it.
+* Bench: the registers run checks the new bit on refused reads and writes,
+  granted accesses, DECERR, the byte strobe and both resets, and a probe bound
+  into the register file forces a refusal into the cycle of a clear.
+* Views: the Liberty models were written again from the 1.2 layout. The
+  abstract LEF is unchanged.
+
 Release 1.1
 ===========
 

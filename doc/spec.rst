@@ -465,7 +465,10 @@ releases on its clock's edges, two cycles after the pin, and every change that
 a reset causes at an SRAM input, a clock-gate enable or the other domain is an
 ordinary timed path. Datapath pipelines, the basis access address and data,
 and the FIFO storage have no reset. In ``scan_mode`` the synchronizer output
-follows the pin.
+follows the pin. One flop breaks the rule of one reset per
+domain: ``STATUS.BASIS_REFUSED`` (release 1.2) is a ``ctrl_clk`` flop, but
+``STATUS`` belongs to the core reset, so the core's synchronizer output clears
+it. That reset is a path between the two clocks like any other.
 
 The minimum reset length is 4 cycles of the reset's own clock. What each reset
 clears and keeps is listed in the interface specification (Resets). Four
@@ -511,8 +514,8 @@ must be loaded again after a scan test.
 In capture mode ``scan_en`` is 0 and ``scan_mode`` is 1, and both clocks
 again run at 25 MHz in phase from the tester. Every flop loads its functional
 input, and the clock gates follow their functional enables. The bypass makes
-each reset pin a data input of every flop of its clock: it reaches their
-synchronous resets directly, timed from the tester like every other port. The
+each reset pin a data input of every flop of its clock, and ``core_rst_n``
+also of ``STATUS.BASIS_REFUSED``: it reaches their synchronous resets directly, timed from the tester like every other port. The
 tester's budget is 10 ns at every port, in and out, in both scan modes
 (``constraints/capture.sdc``, sign-off mode ``capture``). The flow repairs
 hold in capture after each functional repair, because the reset pins' paths
@@ -1415,8 +1418,9 @@ place, with fewer loads.
 
 A spare flip-flop is freed by cutting its ``spare_cCC_lo_flopI`` net. Its
 clock is already on a ``core_clk`` leaf. A register of ``ctrl_clk`` or behind
-a clock gate moves ``CLK`` to a leaf net of that clock (a ``clkbuf_leaf_*``
-output) with fewer than eight loads, which adds a pin and a short wire to that
+a clock gate moves ``CLK`` to a leaf net of that clock with fewer than eight
+loads (for ``ctrl_clk`` a ``clknet_5_*__leaf_ctrl_clk`` net, driven by a
+``clkbuf_5_*__f_ctrl_clk`` buffer), which adds a pin and a short wire to that
 leaf, so the change is signed off again in every mode. The design resets
 synchronously, so the flip-flop's ``RESET_B`` moves to the cluster's tie-high
 (seven loads, so one more is allowed), and the synchronized reset reaches its

@@ -139,3 +139,23 @@ before the clock tree. Each row has a record beside this file.
      - 0 router markers, 0 DRC markers (main rules), LVS clean; views check
        158 of 158; SIGNOFF PASS in func, shift and capture
      - 677,296 um2 cells, 1,045 of them spares
+   * - r11
+     - b136cda
+     - release 1.2: the 1.1 base rebuilt (sha256 equal), metal-only change on
+       13 spares; clean-checkout ``make signoff``, ``--release``
+     - +0.673 (sign-off)
+     - 0
+     - +0.080 (fast)
+     - n/a (no global route)
+     - 0 router markers, 0 DRC markers (main rules), LVS clean; base layers
+       equal; views check 158 of 158; SIGNOFF PASS in func, shift and capture
+     - 677,296 um2 cells, 13 of 1,045 spares in use
+   * - r12
+     - b136cda
+     - the kit's extra DRC rules on the 1.2 layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 862 extra rules, 0 markers (6,053 s)
+     - n/a

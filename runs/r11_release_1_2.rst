@@ -122,6 +122,39 @@ the cell instances differ (2,028 added, 5,630 removed, 26,051 moved). Planted
 copies of the 1.1 GDS gave PASS with three Metal2 boxes added and FAIL with one
 Activ box added.
 
+Release build
+=============
+
+``make signoff`` from a clean clone of b136cda with an empty ``build/`` took
+5,021 s and ended in SIGNOFF PASS, with 32 checks passed and lock and levels
+not applicable in the clone::
+
+    build/base/final.gds: 6502764 records, sha256 5924a1c6d85af3a50ca69d10e0508d155995aa3cd4e24e11f38580fd2fdbfe99
+    GDS SAME
+    metal change: 36 nets changed, 13 of them new
+    metal change: 0 router violations
+    MASKS PASS
+    PASS  frozen       7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  record       15 of 15 items passed
+    figures: ... power_mw=36.032 ... setup_slack_ns=0.67285 hold_slack_ns=0.080303
+    SIGNOFF PASS ttp: 32 passed; not applicable: lock, levels
+
+The 1.2 GDS of that build and of the working build both have the sha256
+``534f07e3b13c50bec9b58a50cb0e82b1190b4b92e06e5fb5b90d55298ad9ccd8``. The
+views check passed 158 of 158, the chip-level trial passed in all three
+modes, and ``make scan-shift`` traced chain 7 with 142 flops and shifted all
+eight chains clean.
+
+Picture
+=======
+
+``runs/r11_change.png`` (``make change-image``) shows the region from
+(1160, 20) to (1480, 190) um with the wires of the changed nets in black over
+the cell boundaries and Metal3. Cluster 05 is at the centre of the lower half
+and cluster 47 to its right. The long wires to the west belong to
+``_054286_``, the inverted core reset, which was routed again whole.
+
 Not checked
 ===========
 
