@@ -18,7 +18,7 @@ The release is commit b136cda. ``make signoff`` from a clean checkout with
 an empty ``build/`` gave SIGNOFF PASS in the functional, shift and capture
 modes at every corner, with ``[frozen]`` keeping the base layers, and
 ``signoff run signoff/ttp.toml --release`` on the same build gave SIGNOFF
-PASS. The base that the flow rebuilds from the RTL of fcf8f77 has the sha256
+PASS. A run of its own with ``--record`` on that build wrote ``runs/signoff.csv``. The base that the flow rebuilds from the RTL of fcf8f77 has the sha256
 of release 1.1 (``5924a1c6...``), and the 1.2 GDS has the sha256
 ``534f07e3b13c50bec9b58a50cb0e82b1190b4b92e06e5fb5b90d55298ad9ccd8``.
 

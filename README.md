@@ -8,7 +8,7 @@ The picture is the placed design of run r10 (release 1.1, the base layers of 1.2
 
 ## Status
 
-**Release 1.2, signed off.** `make signoff` from a clean checkout of commit b136cda with an empty `build/` gives SIGNOFF PASS in all three modes (functional, scan shift and scan capture) at the slow, typical and fast corners, with `[frozen]` holding the base layers to release 1.1, and so does `signoff run signoff/ttp.toml --release` on the same build. `signoff/pending` is empty, and `runs/signoff.csv` matches the figures (sign-off `record`, 15 of 15). `make signoff` took 84 minutes on 15 cores for the base flow, the change, the own checks and sign-off, with 32 checks passed and lock and levels not applicable in the checkout. Later commits change only documents, records and the picture of the change (`make change-image`).
+**Release 1.2, signed off.** `make signoff` from a clean checkout of commit b136cda with an empty `build/` gives SIGNOFF PASS in all three modes (functional, scan shift and scan capture) at the slow, typical and fast corners, with `[frozen]` holding the base layers to release 1.1, and so does `signoff run signoff/ttp.toml --release` on the same build. `signoff/pending` is empty. The release build matched the 1.1 record (sign-off `record`, 15 of 15), and a run of its own with `--record` on that build then wrote the 1.2 figures to `runs/signoff.csv` (36.032 mW, 76,576 synthesized cells, 19,701 timed endpoints; setup and hold unchanged). `make signoff` took 84 minutes on 15 cores for the base flow, the change, the own checks and sign-off, with 32 checks passed and lock and levels not applicable in the checkout. Later commits change only documents, records and the picture of the change (`make change-image`).
 
 Release 1.2 is a functional change in metal only on the base layers of release 1.1, which are taken as a mask set. It adds `STATUS[3]` `BASIS_REFUSED` (sticky, write 1 to clear, set by a basis access that ends with SLVERR) and `INFO[7:4]` `REVISION` = 1, so that software can tell the layouts apart. What changed:
 
