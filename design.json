@@ -23,13 +23,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 8.547,
-      "target_ns": 8.547
+      "period_ns": 7.692,
+      "target_ns": 7.692
     },
     {
       "port": "ctrl_clk",
-      "period_ns": 17.094,
-      "target_ns": 17.094
+      "period_ns": 15.384,
+      "target_ns": 15.384
     }
   ],
   "reset": {

@@ -1,8 +1,8 @@
 # ttp functional mode
 
 # Clocks
-set core_period 8.547
-set ctrl_period 17.094
+set core_period 7.692
+set ctrl_period 15.384
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]

@@ -26,6 +26,6 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 
 # The stock ABC script gives slow logic on this kit; the area script maps for delay.
 export ABC_AREA = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8547
+export ABC_CLOCK_PERIOD_IN_PS = 7692
 export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 0

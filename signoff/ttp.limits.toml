@@ -1,6 +1,7 @@
-# Timing-tool processor: the specification's limits for the flat block ttp.
-# Functional mode at 117 MHz (core) and 58.5 MHz (control); scan shift and scan
-# capture at 25 MHz from the tester.
+# Timing-tool processor: the specification's limits for the flat block ttp, 130 MHz grade.
+# Functional mode at 130 MHz (core, a 250 kHz line rate at 520 cycles a line) and
+# 65 MHz (control, the core clock divided by two); scan shift and scan capture at
+# 25 MHz from the tester.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -31,13 +32,13 @@ name = "fast_1p32V_m40C"
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 8.547
+period_ns = 7.692
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name = ["ctrl_clk"]
 modes = ["func"]
-period_ns = 17.094
+period_ns = 15.384
 uncertainty_ns = [0.05, 0.5]
 
 # Clocks, scan shift

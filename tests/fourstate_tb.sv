@@ -3,7 +3,7 @@
 
 module fourstate_tb;
 
-  localparam real CORE_PERIOD = 8.547;
+  localparam real CORE_PERIOD = 7.692;
   localparam int RESET_CYCLES = 4;
   localparam int IDLE_CYCLES = 16;
 

@@ -5,7 +5,7 @@ module latency_tb;
 
   localparam int COMPONENTS = 3;
   localparam int WORDS = 512;
-  localparam real CORE_PERIOD = 8.547;
+  localparam real CORE_PERIOD = 7.692;
   localparam int TIMEOUT_CYCLES = 40;
 
   logic        core_clk = 0;
