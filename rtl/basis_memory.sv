@@ -106,7 +106,7 @@ module basis_memory #(
     end
   end
 
-  // port B controls, an access or the update write of edge 7
+  // port B controls, an access or the update write of edge 8
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_enable <= '0;
@@ -150,9 +150,7 @@ module basis_memory #(
   );
 
   always_ff @(posedge capture_clk) begin
-    if (access_done) begin
-      b_capture <= b_read_data;
-    end
+    b_capture <= b_read_data;
   end
 
   always_comb begin

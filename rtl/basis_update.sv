@@ -1,7 +1,9 @@
 // Subspace update of the basis on passes whose stored line is X-ray off. Each basis value
 // gains its component's coefficient times the pixel's residual, rounded by RATE and saturated
-// to 16 bits, and the new word goes to port B at edge 7. The coefficients are copied at the
-// start of the pass, since this array's clock runs only on update passes.
+// to 16 bits, and the new word goes to port B at edge 8. The residual pair is registered again
+// inside the array at edge 6, so the long wire from the reconstruction lanes and the multiplier
+// sit in different cycles. The coefficients are copied at the start of the pass, since this
+// array's clock runs only on update passes.
 module basis_update #(
   parameter int COMPONENTS = 3
 ) (
@@ -17,11 +19,12 @@ module basis_update #(
 );
 
   logic [1:0][COMPONENTS-1:0][11:0] update_coefficient;
-  logic [COMPONENTS-1:0][31:0]      basis_delay [3:6];
+  logic [COMPONENTS-1:0][31:0]      basis_delay [3:7];
   logic signed [24:0]               product [COMPONENTS][2];
   logic signed [25:0]               rounding [COMPONENTS][2];
   logic signed [26:0]               total [COMPONENTS][2];
   logic signed [12:0]               residual [2];
+  logic signed [1:0][COMPONENTS-1:0][12:0] lane_residual;
   logic [1:0][4:0]                  lane_rate;
   logic                             coefficient_clk;
 
@@ -34,10 +37,8 @@ module basis_update #(
   );
 
   always_ff @(posedge coefficient_clk) begin
-    if (coefficient_load) begin
-      update_coefficient[0] <= coefficients;
-      update_coefficient[1] <= coefficients;
-    end
+    update_coefficient[0] <= coefficients;
+    update_coefficient[1] <= coefficients;
   end
 
   // Local copies of RATE for each lane. The pass copy is stable from the pass start, and the
@@ -47,33 +48,46 @@ module basis_update #(
     lane_rate[1] <= rate;
   end
 
-  // basis words held until the residual is known, edges 3 to 6
+  // basis words held until the products are known, edges 3 to 7
   always_ff @(posedge clk) begin
     basis_delay[3] <= basis;
     basis_delay[4] <= basis_delay[3];
     basis_delay[5] <= basis_delay[4];
     basis_delay[6] <= basis_delay[5];
+    basis_delay[7] <= basis_delay[6];
   end
 
-  // products, edge 6
+  // Residual copy in each component-lane slice, edge 6. The copies are equal, and synthesis
+  // would merge them into one register per lane that no placement can put near all three
+  // slices, so the block is kept.
   assign residual[0] = residual_even;
   assign residual[1] = residual_odd;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    for (int k = 0; k < COMPONENTS; k++) begin
-      for (int lane = 0; lane < 2; lane++) begin
-        product[k][lane] <= $signed(update_coefficient[lane][k]) * residual[lane];
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < COMPONENTS; k++) begin
+        lane_residual[lane][k] <= residual[lane];
       end
     end
   end
 
-  // Rounding, addition and saturation, edge 7. Bit 0 of the shifted {product, 0} is the
+  // products, edge 7
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < COMPONENTS; k++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        product[k][lane] <= $signed(update_coefficient[lane][k]) * $signed(lane_residual[lane][k]);
+      end
+    end
+  end
+
+  // Rounding, addition and saturation, edge 8. Bit 0 of the shifted {product, 0} is the
   // rounding bit, which makes round(v, s) exact for every shift up to 31.
   always_comb begin
     for (int k = 0; k < COMPONENTS; k++) begin
       for (int lane = 0; lane < 2; lane++) begin
         rounding[k][lane] = $signed({product[k][lane], 1'b0}) >>> lane_rate[lane];
-        total[k][lane] = 27'($signed(basis_delay[6][k][16*lane +: 16])) + 27'($signed(rounding[k][lane][25:1])) + 27'(rounding[k][lane][0]);
+        total[k][lane] = 27'($signed(basis_delay[7][k][16*lane +: 16])) + 27'($signed(rounding[k][lane][25:1])) + 27'(rounding[k][lane][0]);
       end
     end
   end

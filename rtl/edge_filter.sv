@@ -42,10 +42,8 @@ module edge_filter (
   );
 
   always_ff @(posedge weight_clk) begin
-    if (in_first) begin
-      for (int j = 0; j < 4; j++) begin
-        weight[j] <= weights[8*j +: 8];
-      end
+    for (int j = 0; j < 4; j++) begin
+      weight[j] <= weights[8*j +: 8];
     end
   end
 

@@ -74,7 +74,7 @@ module line_sequencer #(
   logic        line_failed;
   logic        stored;
 
-  logic [6:1]  stage_valid;
+  logic [7:1]  stage_valid;
   logic        pass_stored;
   logic        update_pass;
 
@@ -174,12 +174,10 @@ module line_sequencer #(
   );
 
   always_ff @(posedge settings_clk) begin
-    if (settings_load) begin
-      sampled_proj_shift <= proj_shift;
-      sampled_recon_shift <= recon_shift;
-      sampled_rate <= rate;
-      sampled_weights <= weights;
-    end
+    sampled_proj_shift <= proj_shift;
+    sampled_recon_shift <= recon_shift;
+    sampled_rate <= rate;
+    sampled_weights <= weights;
   end
 
   // settings copy of the arriving line
@@ -191,14 +189,12 @@ module line_sequencer #(
   );
 
   always_ff @(posedge line_clk) begin
-    if (line_start) begin
-      line_proj_shift <= sampled_proj_shift;
-      line_recon_shift <= sampled_recon_shift;
-      line_rate <= sampled_rate;
-      line_weights <= sampled_weights;
-      line_xoff <= xoff;
-      line_label <= line_number;
-    end
+    line_proj_shift <= sampled_proj_shift;
+    line_recon_shift <= sampled_recon_shift;
+    line_rate <= sampled_rate;
+    line_weights <= sampled_weights;
+    line_xoff <= xoff;
+    line_label <= line_number;
   end
 
   // Copy of the stored line for the pass that reconstructs it. The arriving copy above still
@@ -211,21 +207,17 @@ module line_sequencer #(
   );
 
   always_ff @(posedge pass_clk) begin
-    if (start) begin
-      pass_recon_shift <= line_recon_shift;
-      pass_rate <= line_rate;
-      pass_weights <= line_weights;
-      record_line <= line_label;
-      record_flags <= {flush_start, line_xoff};
-    end
+    pass_recon_shift <= line_recon_shift;
+    pass_rate <= line_rate;
+    pass_weights <= line_weights;
+    record_line <= line_label;
+    record_flags <= {flush_start, line_xoff};
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_record
     if (k < COMPONENTS) begin : g_present
       always_ff @(posedge pass_clk) begin
-        if (start) begin
-          record_coefficients[12*k +: 12] <= coefficients[k];
-        end
+        record_coefficients[12*k +: 12] <= coefficients[k];
       end
     end else begin : g_absent
       assign record_coefficients[12*k +: 12] = 12'd0;
@@ -249,7 +241,7 @@ module line_sequencer #(
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:1], port_enable};
+      stage_valid <= {stage_valid[6:1], port_enable};
     end
   end
 
@@ -260,7 +252,7 @@ module line_sequencer #(
   assign coefficient_load = stage_valid[5] && !stage_valid[4];
   assign residual_valid = stage_valid[5] && pass_stored;
   assign residual_first = stage_valid[5] && !stage_valid[6] && pass_stored;
-  assign update_write = stage_valid[6] && update_pass;
+  assign update_write = stage_valid[7] && update_pass;
 
   // Clock-gate enables. The datapath gate also stays open in reset so that its flops clear.
   assign datapath_enable = busy || !rst_n;

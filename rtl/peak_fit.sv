@@ -95,11 +95,9 @@ module peak_fit (
   );
 
   always_ff @(posedge record_clk) begin
-    if (search_end) begin
-      coefficients <= record_coefficients;
-      line <= record_line;
-      flags <= record_flags;
-    end
+    coefficients <= record_coefficients;
+    line <= record_line;
+    flags <= record_flags;
   end
 
   // divider sequence: step 0 sets up, steps 1 to 6 give one edge bit each
@@ -146,7 +144,7 @@ module peak_fit (
   );
 
   always_ff @(posedge divider_clk) begin
-    if (dividing && step == 3'd0) begin
+    if (step == 3'd0) begin
       peak_value <= peak;
       if (boundary) begin
         divisor <= 25'd2;
@@ -157,7 +155,7 @@ module peak_fit (
         remainder <= flat_right ? 25'd0 : 25'(rise);
         edge_whole <= peak_index - (flat_right ? 10'd3 : 10'd4);
       end
-    end else if (dividing) begin
+    end else begin
       remainder <= trial[25] ? doubled[24:0] : trial[24:0];
       edge_fraction <= {edge_fraction[4:0], !trial[25]};
     end

@@ -57,13 +57,11 @@ module projection #(
   );
 
   always_ff @(posedge coefficient_clk) begin
-    if (coefficient_ready) begin
-      for (int k = 0; k < COMPONENTS; k++) begin
-        if (shifted[k][32:11] == {22{shifted[k][32]}}) begin
-          coefficients[k] <= shifted[k][11:0];
-        end else begin
-          coefficients[k] <= shifted[k][32] ? 12'h800 : 12'h7FF;
-        end
+    for (int k = 0; k < COMPONENTS; k++) begin
+      if (shifted[k][32:11] == {22{shifted[k][32]}}) begin
+        coefficients[k] <= shifted[k][11:0];
+      end else begin
+        coefficients[k] <= shifted[k][32] ? 12'h800 : 12'h7FF;
       end
     end
   end

@@ -39,10 +39,8 @@ module reconstruction #(
   );
 
   always_ff @(posedge coefficient_clk) begin
-    if (coefficient_load) begin
-      recon_coefficient[0] <= coefficients;
-      recon_coefficient[1] <= coefficients;
-    end
+    recon_coefficient[0] <= coefficients;
+    recon_coefficient[1] <= coefficients;
   end
 
   // products, edge 3

@@ -127,7 +127,7 @@ module register_file #(
       basis_wdata <= axil_wdata;
       basis_strb <= axil_wstrb;
       basis_write <= 1'b1;
-    end else if (axil_arready) begin
+    end else begin
       address <= axil_araddr[13:2];
       basis_write <= 1'b0;
     end
@@ -169,7 +169,7 @@ module register_file #(
     if (execute && !basis_hit) begin
       response <= register_hit ? OKAY : DECERR;
       axil_rdata <= register_hit ? register_data : 32'd0;
-    end else if (basis_req && basis_ack) begin
+    end else begin
       response <= basis_err ? SLVERR : OKAY;
       axil_rdata <= basis_err ? 32'd0 : basis_rdata;
     end
@@ -194,7 +194,7 @@ module register_file #(
       recon_shift <= 5'd9;
       rate <= 5'd16;
       weights <= 32'h0101_0101;
-    end else if (register_write) begin
+    end else begin
       if (address[4:2] == 3'd0 && basis_strb[0]) begin
         enable <= basis_wdata[0];
       end

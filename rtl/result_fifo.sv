@@ -84,7 +84,7 @@ module result_fifo (
       queued[1] <= slot[read_slot][63:32];
       queued[2] <= slot[read_slot][95:64];
       queued[3] <= slot[read_slot][127:96];
-    end else if (send) begin
+    end else begin
       res_tdata <= queued[1];
       queued[1] <= queued[2];
       queued[2] <= queued[3];
