@@ -123,9 +123,12 @@ module basis_memory #(
     end
   end
 
-  // The update writes addresses 0 to 511 in order, so the write address is a counter.
+  // The update writes addresses 0 to 511 in order, so the write address is a counter. The
+  // access address loads without the px_sol test of the grant, which keeps the pins off this
+  // far register. A load that is not granted is never used, since no port B enable follows
+  // and the next grant or pass start loads the address again.
   always_ff @(posedge clk) begin
-    if (grant) begin
+    if (request && !busy) begin
       b_address <= basis_word;
     end else if (start) begin
       b_address <= 9'd0;

@@ -25,7 +25,7 @@ module basis_update #(
   logic signed [26:0]               total [COMPONENTS][2];
   logic signed [12:0]               residual [2];
   logic signed [1:0][COMPONENTS-1:0][12:0] lane_residual;
-  logic [1:0][4:0]                  lane_rate;
+  logic [1:0][COMPONENTS-1:0][4:0]  lane_rate;
   logic                             coefficient_clk;
 
   // coefficient copy at the pass start
@@ -41,11 +41,16 @@ module basis_update #(
     update_coefficient[1] <= coefficients;
   end
 
-  // Local copies of RATE for each lane. The pass copy is stable from the pass start, and the
-  // copy here takes the long broadcast from the sequencer off the rounding path.
+  // Local copies of RATE for each component-lane slice. The pass copy is stable from the pass
+  // start, and the copies take the broadcast from the sequencer off the rounding path. Kept,
+  // because merged into one they drive every slice's shifter across the band.
+  (* keep *)
   always_ff @(posedge clk) begin
-    lane_rate[0] <= rate;
-    lane_rate[1] <= rate;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int k = 0; k < COMPONENTS; k++) begin
+        lane_rate[lane][k] <= rate;
+      end
+    end
   end
 
   // basis words held until the products are known, edges 3 to 7
@@ -86,7 +91,7 @@ module basis_update #(
   always_comb begin
     for (int k = 0; k < COMPONENTS; k++) begin
       for (int lane = 0; lane < 2; lane++) begin
-        rounding[k][lane] = $signed({product[k][lane], 1'b0}) >>> lane_rate[lane];
+        rounding[k][lane] = $signed({product[k][lane], 1'b0}) >>> lane_rate[lane][k];
         total[k][lane] = 27'($signed(basis_delay[7][k][16*lane +: 16])) + 27'($signed(rounding[k][lane][25:1])) + 27'(rounding[k][lane][0]);
       end
     end

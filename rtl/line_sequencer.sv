@@ -60,6 +60,7 @@ module line_sequencer #(
 );
 
   logic [9:0]  count;
+  logic        running;
   logic        ready;
   logic        line_start;
   logic        flush_start;
@@ -105,7 +106,7 @@ module line_sequencer #(
   logic        lost_clk;
 
   // pass start and spacing
-  assign ready = count == 10'd0;
+  assign ready = !running;
   assign line_start = sol && ready;
   assign flush_start = !sol && !enable && stored && ready;
   assign refused = sol && !ready;
@@ -120,14 +121,24 @@ module line_sequencer #(
       count <= 10'd1;
     end else if (count == 10'd519) begin
       count <= 10'd0;
-    end else if (count != 10'd0) begin
+    end else if (running) begin
       count <= count + 10'd1;
     end
   end
 
+  // A flag for count != 0, so that the clock-gate enables and the SRAM enables, which see
+  // an early clock, need no compare of the counter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= start || (running && count != 10'd519);
+    end
+  end
+
   assign address = count[8:0];
-  assign port_enable = start || (count != 10'd0 && !count[9]);
-  assign busy = start || count != 10'd0 || fit_busy;
+  assign port_enable = start || (running && !count[9]);
+  assign busy = start || running || fit_busy;
 
   // Framing, from the pins. Beat j + 1 is at the pins while the counter holds j.
   assign expect_beat = line_start || receiving;

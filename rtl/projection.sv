@@ -32,7 +32,11 @@ module projection #(
   end
 
   // accumulation, edge 4
-  assign half = shift == 5'd0 ? 33'sd0 : 33'sd1 <<< (shift - 5'd1);
+  // The rounding half is registered, since the line's shift settles two edges before the
+  // first accumulation and its decode would otherwise lead the accumulator's carry chain.
+  always_ff @(posedge clk) begin
+    half <= shift == 5'd0 ? 33'sd0 : 33'sd1 <<< (shift - 5'd1);
+  end
 
   always_ff @(posedge clk) begin
     if (accumulate) begin

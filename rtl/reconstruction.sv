@@ -62,11 +62,16 @@ module reconstruction #(
     end
   end
 
-  // Local copies of RECON_SHIFT for each lane, loaded in the cycle after the pass copy, so the
-  // broadcast from the sequencer stays off the rounding path.
   always_ff @(posedge clk) begin
     pixel_pair <= stored_pixels;
     sum <= total;
+  end
+
+  // Local copies of RECON_SHIFT for each lane, loaded in the cycle after the pass copy, so the
+  // broadcast from the sequencer stays off the rounding path. Kept, since synthesis merges
+  // equal registers.
+  (* keep *)
+  always_ff @(posedge clk) begin
     lane_shift[0] <= shift;
     lane_shift[1] <= shift;
   end
