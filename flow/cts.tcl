@@ -162,6 +162,297 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_arrivals "tree"
 
+# Arrivals are read from the timer's paths, which a netlist or parasitics change leaves
+# empty until the next timing update.
+proc update_arrivals {} {
+  sta::worst_slack_cmd max
+}
+
+# core_clk's arrival at slow, or "" where core_clk does not reach the pin
+proc slow_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "sg13g2_slgcp_1"} {
+    return [$inst findITerm GCLK]
+  }
+  if {[regexp {^sg13g2_(buf|inv)} $master]} {
+    return [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
+  }
+  return "NULL"
+}
+
+# core_clk's tree from the port: each buffer output with the gate it lies under
+# ("" above every gate), each gate, and each net that clocks registers directly.
+proc walk_core_tree {} {
+  set block [ord::get_db_block]
+  set outputs {}
+  set gates {}
+  set leaves {}
+  set queue [list [list [[$block findBTerm core_clk] getNet] ""]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net domain
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [clock_output $inst]
+      if {$output ne "NULL"} {
+        if {[$output getNet] eq "NULL" || [string match spare_* [$inst getName]]} {
+          continue
+        }
+        if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+          dict set gates [$inst getName] [list $inst $domain]
+          lappend queue [list [$output getNet] [$inst getName]]
+        } else {
+          lappend outputs [list $output $domain]
+          lappend queue [list [$output getNet] $domain]
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+        dict lappend leaves [$net getName] $iterm
+      }
+    }
+  }
+  return [list $outputs $gates $leaves]
+}
+
+# Register clock pins below a gate's output, through buffers and further gates
+proc gate_registers {gate} {
+  set registers {}
+  set queue [list [[clock_output $gate] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [clock_output [$iterm getInst]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc median_of {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+proc register_times {iterms} {
+  return [lmap iterm $iterms {
+    set time [slow_arrival [sta_pin $iterm]]
+    expr {$time eq "" ? [continue] : $time}
+  }]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Clock cells below a cell's output, itself included
+proc clock_cells_below {inst} {
+  set found [list [$inst getName]]
+  set queue [list [[clock_output $inst] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set output [clock_output [$iterm getInst]]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found [[$iterm getInst] getName]
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# The tree output of a domain, outside a cell's own subtree and with room under the
+# fanout limit, whose arrival plus 0.25 ns per mm of wire comes closest to the wanted one
+proc pick_feed {inst domain outputs wanted correction} {
+  set input [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+  set below [clock_cells_below $inst]
+  lassign [$inst getLocation] cell_x cell_y
+  set best ""
+  foreach candidate $outputs {
+    lassign $candidate output output_domain
+    if {$output_domain ne $domain || [$output getNet] eq [$input getNet] || [[$output getInst] getName] in $below} {
+      continue
+    }
+    set loads [llength [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+    if {$loads >= 8} {
+      continue
+    }
+    set tap_arrival [slow_arrival [sta_pin $output]]
+    if {$tap_arrival eq ""} {
+      continue
+    }
+    lassign [[$output getInst] getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $cell_x) + abs($y - $cell_y)}]]
+    set guess [expr {$tap_arrival + 2.5e-4 * $distance + $correction}]
+    set score [expr {abs($guess - $wanted) + 5e-5 * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $output $guess]
+    }
+  }
+  return [list $input {*}[lrange $best 1 2]]
+}
+
+# Gated and free branches balanced to one mean
+# The tree builder balances a gated net against the free-running tree only coarsely,
+# and the split and the long-wire repeaters above add a level to some branches only,
+# so the registers' arrivals at slow fall into groups about 0.5 ns apart (run r17).
+# Each gate whose registers sit off the registers' median, and each buffer whose
+# registers arrive over 0.2 ns late, is fed from another point of the tree of its own
+# domain that moves its registers onto the median. A missed guess corrects the next
+# round.
+update_arrivals
+lassign [walk_core_tree] outputs gates leaves
+set target [median_of [register_times [concat {*}[dict values $leaves]]]]
+puts [format "cts: core_clk registers' median at slow %.3f ns" $target]
+set corrections {}
+for {set round 0} {$round < 4} {incr round} {
+  lassign [walk_core_tree] outputs gates leaves
+  set domains {}
+  foreach entry $outputs {
+    dict set domains [[[lindex $entry 0] getInst] getName] [lindex $entry 1]
+  }
+  set movable {}
+  dict for {name gate} $gates {
+    dict set movable $name $gate
+  }
+  dict for {net registers} $leaves {
+    set driver [driver_of [[lindex $registers 0] getNet]]
+    if {$driver ne "NULL" && [dict exists $domains [$driver getName]] && ![dict exists $movable [$driver getName]]} {
+      dict set movable [$driver getName] [list $driver [dict get $domains [$driver getName]]]
+    }
+  }
+  set moved 0
+  dict for {name entry} $movable {
+    lassign $entry inst domain
+    set times [register_times [gate_registers $inst]]
+    if {![llength $times]} {
+      continue
+    }
+    set offset [expr {[mean_of $times] - $target}]
+    set is_gate [dict exists $gates $name]
+    if {($is_gate && abs($offset) < 0.08) || (!$is_gate && $offset < 0.2)} {
+      continue
+    }
+    set correction [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
+    set input [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
+    set arrival [slow_arrival [sta_pin $input]]
+    if {$arrival eq ""} {
+      continue
+    }
+    set wanted [expr {$arrival - $offset}]
+    lassign [pick_feed $inst $domain $outputs $wanted $correction] input output guess
+    # A new feed must gain at least half the offset, or the cell stays where it is.
+    if {$output eq "" || abs($guess - $wanted) > 0.5 * abs($offset)} {
+      continue
+    }
+    $input disconnect
+    $input connect [$output getNet]
+    dict set fed $name [list $inst $input $guess $correction]
+    incr moved
+    update_arrivals
+  }
+  estimate_parasitics -placement
+  update_arrivals
+  if {[info exists fed]} {
+    dict for {name entry} $fed {
+      lassign $entry inst input guess correction
+      set actual [slow_arrival [sta_pin $input]]
+      if {$actual ne ""} {
+        dict set corrections $name [expr {$correction + $actual - $guess}]
+      }
+    }
+    unset fed
+  }
+  puts "cts: round $round fed $moved clock cells from new points"
+  if {$moved == 0} {
+    break
+  }
+}
+report_clock_arrivals "branches balanced"
+
+# Early leaves
+# Leaf nets whose registers still arrive more than 0.15 ns before the median get a
+# buffer in front of those registers, twice at most.
+set padded 0
+for {set round 0} {$round < 2} {incr round} {
+  lassign [walk_core_tree] outputs gates leaves
+  set added 0
+  dict for {name registers} $leaves {
+    set times [register_times $registers]
+    if {![llength $times]} {
+      continue
+    }
+    set mean [mean_of $times]
+    if {$mean > $target - 0.15} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]] / [llength $registers]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]] / [llength $registers]}]
+    insert_buffer -net [get_nets $name] -load_pins [lmap iterm $registers {sta_pin $iterm}] \
+      -buffer_cell [expr {$mean < $target - 0.3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_pad_$padded -net_name clock_pad_net_$padded
+    [[lindex $registers 0] getNet] setSigType CLOCK
+    incr padded
+    incr added
+  }
+  estimate_parasitics -placement
+  update_arrivals
+  puts "cts: round $round padded $added early leaves"
+  if {$added == 0} {
+    break
+  }
+}
+report_clock_arrivals "leaves balanced"
+
+# The latest leaves, for the record
+lassign [walk_core_tree] outputs gates leaves
+set late {}
+dict for {name registers} $leaves {
+  set times [register_times $registers]
+  if {[llength $times]} {
+    lappend late [list [mean_of $times] [llength $times] $name]
+  }
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 9] {
+  puts [format "cts: late leaf %.3f ns, %d registers, %s" {*}$entry]
+}
+
 # ctrl_clk balanced to core_clk
 # ctrl_clk has far fewer registers, so its tree is shorter. Paths cross between the
 # clocks, so buffers at its root bring its mean latency up to core_clk's.
@@ -200,20 +491,12 @@ while {[llength $queue]} {
   }
 }
 
-proc slow_arrival {pin} {
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  return [sta::time_sta_ui [dict get $arrivals core_clk slow]]
-}
-
-proc sta_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
 # SRAM clock advance
 # Each SRAM gets its own buffer beside its clock pins, fed from the tree point whose
-# arrival lands it about 0.7 ns ahead of the flops' mean. The guess allows 0.15 ns
-# for the buffer and 0.1 ns per mm of wire.
-set advance 0.7
+# arrival lands it about 1.2 ns ahead of the flops' mean, since at 7.692 ns the read
+# takes about 6.6 ns of the period. The guess allows 0.15 ns for the buffer and
+# 0.25 ns per mm of wire.
+set advance 1.2
 set flops_mean [mean_clock_arrival core_clk slow]
 set candidates {}
 foreach output $tree_outputs {
@@ -233,7 +516,7 @@ proc pick_tap {pin_x pin_y target correction} {
       continue
     }
     set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-    set guess [expr {$arrival + 0.15 + 1e-4 * $distance + $correction}]
+    set guess [expr {$arrival + 0.15 + 2.5e-4 * $distance + $correction}]
     set score [expr {abs($guess - $target) + 5e-5 * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $output $guess]
@@ -265,19 +548,21 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# The advance at each SRAM must lie in 0.5 to 0.9 ns at the slow corner. Where the
-# guess missed, the miss corrects it and the tap is picked again, up to three times.
+# The advance is aimed at 1.05 to 1.4 ns at the slow corner. Where the guess missed,
+# the miss corrects it and the tap is picked again, up to five times. An SRAM far
+# from any early tree point may stay nearer 0.6 ns, which its read still meets with
+# the shorter spectrum access (specification, SRAM timing).
 proc sram_advance {iterm corner} {
   set mean [mean_clock_arrival core_clk $corner]
   set arrivals [::clock_arrival::at_vertex [lindex [[sta_pin $iterm] vertices] 0] rise]
   return [expr {$mean - [sta::time_sta_ui [dict get $arrivals core_clk $corner]]}]
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   set moved 0
   dict for {sram iterms} $sram_clocks {
     lassign [dict get $buffers $sram] buffer pin_x pin_y guess correction
     set worst [tcl::mathfunc::min {*}[lmap iterm $iterms {sram_advance $iterm slow}]]
-    if {$worst >= 0.55 && $worst <= 0.85} {
+    if {$worst >= 1.05 && $worst <= 1.4} {
       continue
     }
     set correction [expr {$correction + ($flops_mean - $worst) - $guess}]
@@ -298,8 +583,8 @@ dict for {sram iterms} $sram_clocks {
     set slow [sram_advance $iterm slow]
     puts [format "cts: %s/%s ahead by %.3f ns slow, %.3f ns fast" [$sram getName] \
       [[$iterm getMTerm] getName] $slow [sram_advance $iterm fast]]
-    if {$slow < 0.5 || $slow > 0.9} {
-      error "cts: SRAM clock advance outside 0.5 to 0.9 ns"
+    if {$slow < 0.6 || $slow > 1.5} {
+      error "cts: SRAM clock advance outside 0.6 to 1.5 ns"
     }
   }
 }
@@ -318,14 +603,6 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100
 
 # Setup repair can string dozens of unit buffers on a side path, which then
 # fails itself. Every rebuffer that feeds or is fed by another one goes again.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return "NULL"
-}
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {
@@ -352,7 +629,7 @@ repair_timing -recover_power 100 -setup_margin 0.3
 repair_timing -hold -hold_margin 0.05
 
 # Shift and capture in their own modes. Func holds scan_en at 0 as sign-off does, so
-# the scan paths are repaired here at the tester's clock and not at 117 MHz. Capture
+# the scan paths are repaired here at the tester's clock and not at 130 MHz. Capture
 # adds the reset pins' paths through the synchronizer bypass.
 foreach mode {shift capture} {
   in_mode $mode {estimate_parasitics -placement} {
