@@ -657,3 +657,141 @@ base layers. Z1 and Z2 concern the next metal change and stay open.
      - bench, coverage, mutants and ``equiv`` at sign-off; sequential power
        by unit in run r15
 
+
+
+Review of release 1.3
+=====================
+
+The review read the landed release 1.3 and asked what a faster clock needs.
+S1 to S5 below are the findings of this review, not the plan's second reading
+in the first table. S1 is serious for a faster clock, because the spread of
+the gated branches comes straight out of every setup and hold margin. The
+others are lesser. Release 1.4 takes up all five, and the layout runs named
+below have not yet been made on its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The gated branches were not balanced. At slow, ``core_clk`` reached
+       the registers between 2.064 and 3.069 ns, and the layout needed 404
+       hold buffers, 279 of them at the clock tree stage (``make
+       clock-report`` on the 1.3 layout). Registers behind one or two gates
+       carry the gates' delay, and the clock nets over eight loads are split
+       after the tree builder, which adds a level to some branches.
+     - serious for a faster clock
+     - The fanout limit stays, and the branches are balanced to one mean
+       after the split.
+     - ``make clock-report`` (spread at slow, hold buffers per stage) and
+       sign-off ``slack`` (setup) on the 1.4 layout
+   * - S2
+     - Registers behind a clock gate repeated the gate's enable as their own
+       load condition. The kit has no enable flip-flop, so synthesis put a
+       hold ``mux2`` in front of each, 245 in the 1.3 synthesized netlist,
+       which could never be selected. Their hold arms held branch coverage
+       at 91.0%.
+     - lesser
+     - The condition goes where it equals the gate's enable and stays where
+       a gate is shared under a finer enable (result FIFO slots, the
+       divider's step 0 test), as in the specification (Clock gates).
+     - sign-off ``equiv``; the locked testbench and coverage (on the RTL of
+       commit b2d9e48: branch coverage 98.8%, line coverage 100%, the same
+       three surviving mutants as 1.3)
+   * - S3
+     - Static IR was judged at the workload's average power, 22.2 mW, which
+       gave 0.033%, while the line stream draws 52.3 mW (run r15).
+     - lesser
+     - IR is also taken with the operating window's power, and the
+       integration notes give both figures.
+     - sign-off ``ir`` with the workload's and with the operating window's
+       power on the 1.4 layout
+   * - S4
+     - The result outputs' budget meets the tree's insertion delay. In the
+       1.3 Liberty model at slow, ``res_tvalid`` takes 3.47 ns of the
+       3.64 ns that 130 MHz leaves, about 2.6 ns of it the clock tree.
+     - lesser
+     - A shallower tree, or the output registers on a short branch within
+       sign-off's ``clocks`` bound (specification, Budgets).
+     - sign-off ``output_setup`` at slow on the 1.4 layout
+   * - S5
+     - The integration notes still carry release 1.1's scan chain table and
+       model figures table.
+     - lesser
+     - Every table of the notes is taken from the release build.
+     - the integration notes, each table naming its run on the 1.4 release
+       build
+
+
+Review of the 130 MHz plan
+==========================
+
+Release 1.4 is a 130 MHz grade of the block with the function, register map,
+outline and pins of 1.3 (specification, Speed grade). Its plan was reviewed
+in the same way, case by case, and G1 to G5 are the findings. G1 to G3 are
+serious, because each would have failed sign-off or a goal of the release.
+The plan was fixed for every one. The RTL results below are those of commit
+b2d9e48, and the layout runs named below have not yet been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan added its register in the wrong stage. Release 1.3's worst
+       path runs from ``u_reconstruction.residual_odd[9]`` to
+       ``u_basis_update.product[1][23]``, +0.309 ns at 8.547 ns (run r15),
+       so -0.546 ns at 7.692 ns, and the plan's register did not cut it.
+     - serious
+     - The residual pair is registered again in each component-lane slice
+       of the update array (edge 6), the products at edge 7, the new basis
+       at edge 8 and the port B write at edge 9 (specification, Pipeline).
+     - sign-off setup at slow on the residual-to-product paths and
+       ``equiv`` on the 1.4 layout; the locked testbench, coverage and
+       mutants (pass on the RTL of commit b2d9e48)
+   * - G2
+     - The first plan raised the power goal to 26.0 mW.
+     - serious
+     - The goal stays at most 25.0 mW on the workload, and the new flops
+       and any sizing are paid for by savings that the release names.
+     - sign-off ``power`` and ``goals``, and ``make operating-power``
+       against 1.3, on the 1.4 layout
+   * - G3
+     - "No fan-out split after the tree builder" would bring back 1.3's
+       trial failure, in which the tree builder drove all 16 leaves of
+       ``u_peak_fit.divider_clk`` from one buffer and sign-off's
+       ``electrical`` failed (run r15).
+     - serious
+     - A fanout limit of 8 on every clock net, in the tree builder or by the
+       split, and then the branches balanced.
+     - sign-off ``electrical`` and ``make clock-report`` on the 1.4 layout
+   * - G4
+     - The SRAM read budget took the Liberty table's best entry, 6.56 ns at
+       8 ps of clock slew and 0.8 fF. At 62 ps and 5 to 10 fF the access is
+       6.59 to 6.60 ns and at 192 ps and 34 fF 6.69 ns (basis SRAM, slow
+       view), and the unshared SRAM and capture clock branches add 0.15 to
+       0.2 ns of OCV.
+     - lesser
+     - The budget is taken at the real slew and load (specification,
+       Budgets).
+     - sign-off setup at slow on the ``DOUT`` paths on the 1.4 layout
+   * - G5
+     - The plan put the last write on the wrong edge and changed the
+       sequencer for it. The write of word 511 falls on S + 520, one edge
+       before the next pass's first read at S + 521, and passes spaced 521
+       cycles apart would fail throughput.
+     - lesser
+     - The text is corrected and the sequencer is unchanged.
+     - ``make throughput`` at 520 cycles; ``+test=workload`` and
+       ``+test=vectors +case=sustained`` (lines back to back) and
+       ``+test=flush`` (all pass on the RTL of commit b2d9e48)

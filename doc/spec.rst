@@ -8,7 +8,7 @@ background subspace, and finds the X-ray edge in what is left. For each line
 it reports the edge position with six fractional bits, the filter peak and the
 background coefficients. On lines taken with the X-ray off, it also adapts the
 background subspace to the line. The block is hardened flat on IHP SG13G2 at
-117 MHz with five SRAMs.
+130 MHz with five SRAMs.
 
 The ports, registers and result words, and every outcome that a testbench can
 observe, are in the interface specification. This document explains how the
@@ -81,7 +81,7 @@ When an update takes effect
 ---------------------------
 
 In pass n+1 word j is read on port A at one edge and written back on port B
-seven edges later. By then the projection of line n+1 has already used the old
+eight edges later. By then the projection of line n+1 has already used the old
 word. The rule is:
 
     An update made from line n (written during pass n+1) is used by every step
@@ -289,8 +289,8 @@ beat j at the pins (edge 0 of beat j).
    * - 1
      - The SRAMs sample address j. Every basis SRAM reads word j on port A,
        the stored line's spectrum SRAM reads pair j, and the free one writes
-       beat j. Read data follows 6.56 ns later at the slow corner. Beat j
-       moves one stage on.
+       beat j. Read data follows about 6.6 ns later at the slow corner (see
+       Budgets). Beat j moves one stage on.
    * - 2
      - Basis word, stored pixels and arriving pixels in capture registers at
        the SRAM pins
@@ -304,18 +304,31 @@ beat j at the pins (edge 0 of beat j).
      - Residual pair j (shift, round, subtract, saturate). After the last
        beat, the coefficient shifted, rounded and saturated.
    * - 6
-     - After the last beat, the coefficients at the reconstruction
-       multipliers. Update products ``c * r``.
+     - Residual pair j again, one copy in each component-lane slice of the
+       update array. After the last beat, the coefficients at the
+       reconstruction multipliers.
    * - 7
-     - New basis values and the port B controls
+     - Update products ``c * r``
    * - 8
+     - New basis values and the port B controls
+   * - 9
      - Port B writes word j (update passes only)
 
 The residual has a stage of its own (edges 4 and 5) because its three-way sum
 spans about 1,150 um of the central band before rounding, subtraction and
-saturation. The coefficient path does not pass through this stage, so the
-latency is unchanged, and the port B write moves to seven edges after the
-port A read.
+saturation.
+
+The update array registers the residual pair once more at edge 6, inside each
+of its six slices (one per component and pixel lane), so that the wire from
+the reconstruction lanes and the 12 x 13 multiplier fall in different cycles.
+Up to release 1.3 they shared one cycle, and that path was the block's worst:
+``u_reconstruction.residual_odd[9]`` to ``u_basis_update.product[1][23]`` had
++0.309 ns at 8.547 ns (run r15), which would be -0.546 ns at 7.692 ns. The six
+copies hold equal values, and synthesis would merge them into one register per
+lane that no placement can put near all three slices, so they carry a keep
+attribute. The coefficient path passes through neither stage, so the latency
+is unchanged, and the port B write moves to eight edges after the port A
+read.
 
 Over a whole pass, with S the edge that registers ``px_sol`` and beat 0 (the
 start edge of the pass), this gives the following timeline. A flush uses the
@@ -331,7 +344,9 @@ same timeline with S set by the sequencer's own counter.
      - port A read of word j, j = 0 to 511
    * - S + j + 5
      - residual pair j
-   * - S + j + 8
+   * - S + j + 6
+     - residual pair j in the update array's slices
+   * - S + j + 9
      - port B write of word j
    * - S + 511
      - last beat registered (edge L)
@@ -342,24 +357,31 @@ same timeline with S set by the sequencer's own counter.
    * - S + 516
      - last residual pair
    * - S + 517
-     - arriving line's coefficients at the reconstruction multipliers (L + 6)
+     - arriving line's coefficients at the reconstruction multipliers
+       (L + 6), last residual pair in the update array's slices
+   * - S + 518
+     - last update product
    * - S + 519
-     - last port B write
+     - last new basis word
    * - S + 520
-     - earliest start of the next pass
+     - last port B write (word 511), and the earliest start of the next pass
    * - S + 521
      - earliest port A read of the next pass
    * - S + 523
      - earliest reconstruction product of the next pass
 
-Three hazards are closed by this spacing. Port A never reads a word that port
-B writes in the same cycle, because within a pass reads lead writes by seven
-addresses and the last write (S + 519) comes before the next pass's first
-read (S + 521). The reconstruction copy of the coefficients loads at S + 517,
-after the pass's last reconstruction product and before the next pass's first
-one. The update array keeps its own copy of the coefficients, loaded at the
-start of the pass that uses it, so that its clock gate can stay closed on
-other passes.
+Three hazards are closed by this spacing. Port A never reads a word that port B
+writes in the same cycle, because within a pass reads lead writes by eight
+addresses and the last write (S + 520) comes one edge before the next pass's
+first read (S + 521). Word j is written at S + j + 9 and read again no earlier
+than S + j + 521. The last write shares its edge with the start of the next
+pass, which registers ``px_sol`` and beat 0 and touches no SRAM, so the
+sequencer and the 520-cycle spacing are those of release 1.3. Spacing the
+passes 521 cycles apart would miss the throughput limit. The reconstruction
+copy of the coefficients loads at S + 517, after the pass's last reconstruction
+product and before the next pass's first one. The update array keeps its own
+copy of the coefficients, loaded at the start of the pass that uses it, so that
+its clock gate can stay closed on other passes.
 
 Coefficient latency
 -------------------
@@ -383,9 +405,11 @@ group record is needed because at the full line rate the next line's copies
 have replaced the stored line's by the time the group is assembled.
 
 The drain of a pass lasts from its last address until its group has been
-written to the result FIFO or dropped, and its last port B write is done. It
-always ends after S + 519. Its exact last cycle is set by the divider and is
-not part of the interface.
+written to the result FIFO or dropped, and its last port B write is done. The
+sequencer counts the pass as busy up to S + 520, and on an update pass the
+fit's divider is still running then. The drain therefore always ends after the
+last write, and a basis access over AXI4-Lite cannot collide with it. Its exact
+last cycle is set by the divider and is not part of the interface.
 
 
 Units
@@ -416,8 +440,8 @@ Units
      - 2 x ``COMPONENTS`` multipliers 12s x 10s, lane sums, rounding,
        residuals
    * - ``basis_update``
-     - 2 x ``COMPONENTS`` multipliers 12s x 13s, rounding, saturation, write
-       data
+     - residual copies, 2 x ``COMPONENTS`` multipliers 12s x 13s, rounding,
+       saturation, write data
    * - ``edge_filter``
      - 8 multipliers 14s x 8s in pre-subtracted form, two outputs per cycle
    * - ``peak_fit``
@@ -441,16 +465,18 @@ With ``COMPONENTS`` = K the block has 6K + 8 multipliers (26 for K = 3).
 Clocks and resets
 =================
 
-``core_clk`` runs at 117 MHz (8.547 ns), set by the front end's maximum line
-rate of 225 kHz at 520 cycles per line. ``ctrl_clk`` runs at 58.5 MHz
-(17.094 ns). It is ``core_clk`` divided by two in the chip's clock block, so
+``core_clk`` runs at 130 MHz (7.692 ns), set by the front end's maximum line
+rate of 250 kHz at 520 cycles per line. ``ctrl_clk`` runs at 65 MHz
+(15.384 ns). It is ``core_clk`` divided by two in the chip's clock block, so
 the two clocks are synchronous and every rising edge of ``ctrl_clk`` falls on
 a rising edge of ``core_clk``. Every path between them is timed as a normal
 single-cycle path, with no synchronizer and no timing exception. Such a path
 has one core period, because the next edge of the capturing clock is at most
-8.547 ns after the launch. The two edges may arrive at the pins up to 0.2 ns
-apart, and the constraints add 0.2 ns of uncertainty to every path between the
-clocks to cover it.
+7.692 ns after the launch. The two edges may arrive at the pins up to 0.2 ns
+apart, and the constraints add 0.2 ns to the capturing clock's uncertainty on
+every path between the clocks to cover it. That gives 0.45 ns for setup from
+``ctrl_clk`` to ``core_clk``, 0.7 ns from ``core_clk`` to ``ctrl_clk``, and
+0.25 ns for hold both ways.
 
 A pulse of one ``ctrl_clk`` cycle is seen by the core at two consecutive
 core edges. The status clears from ``STATUS`` are such pulses. To keep a
@@ -477,6 +503,33 @@ first edge, and 4 core cycles span 2 ``ctrl_clk`` edges, so the control
 domain sees the core's reset state (a low ``basis_ack`` in particular) at least
 once.
 
+Speed grade
+-----------
+
+Release 1.4 is a 130 MHz grade of the block, made for a front end that reaches
+a line rate of 250 kHz. Releases up to 1.3 ran ``core_clk`` at 117 MHz
+(8.547 ns) and ``ctrl_clk`` at 58.5 MHz (17.094 ns) for 225 kHz. The function,
+the register map (``INFO.REVISION`` still reads 1), the outline, the pins and
+their order, the 520 cycles a line and the coefficient latency of at most 7
+cycles are those of release 1.3. So are the external delays and uncertainties
+at the ports, the 2:1 ratio of the two clocks and the scan clocks of 25 MHz.
+
+Inside the block the faster clock changes four things:
+
+* the update array registers the residual pair once more, so a port B write
+  comes eight edges after its port A read (Pipeline),
+* registers behind a clock gate no longer repeat the gate's enable, which
+  removes a multiplexer from their inputs (Clock gates),
+* the SRAM clock is fed 1.0 to 1.5 ns early, and the port and SRAM budgets are
+  derived again at 7.692 ns (Budgets),
+* every clock net keeps the fanout limit of eight, and the gated branches of
+  ``core_clk`` are balanced to one mean after the split. In release 1.3 the
+  clock reached the registers between 2.064 and 3.069 ns at the slow corner
+  (``make clock-report`` on the 1.3 layout), a spread that a 7.692 ns period
+  cannot afford.
+
+The power goal stays at most 25.0 mW on the sign-off workload (Power).
+
 
 Clock gates
 ===========
@@ -491,11 +544,9 @@ the datapaths:
 * the update gate, for the update array and its own coefficient copy. It is
   open only on passes whose stored line is X-ray off.
 
-Release 1.3 adds 18 gates on register groups that hold on most edges. Each
-register keeps its own load condition inside its ``always_ff``, so the gate
-only stops the clock and the function never depends on it. A group with a
-reset has a gate that also opens during reset, so that it still clears. The
-share below is the fraction of its clock's edges on which the gate was open
+Release 1.3 adds 18 gates on register groups that hold on most edges. A group
+with a reset has a gate that also opens during reset, so that it still clears.
+The share below is the fraction of its clock's edges on which the gate was open
 in the sign-off workload run on the RTL (the testbench's ``+test=workload``,
 32,423 core edges).
 
@@ -584,6 +635,22 @@ outputs are the same cycle for cycle. The input register (open on 38% of
 edges, with every beat), the running maximum of the peak fit, and groups under
 16 flops stay on their free clocks.
 
+In release 1.3 each gated register also kept its own load condition inside its
+``always_ff``, so that the gate only stopped the clock. Where that condition
+equals the gate's enable, it can never be false on an edge that reaches the
+register in functional mode. The kit has no flip-flop with an enable, so
+synthesis put a ``mux2`` in front of each such ``D`` input to hold the old
+value, 245 of them in the 1.3 synthesized netlist. None could ever be selected,
+and their hold arms were most of the branches that the testbench missed.
+Release 1.4 drops the condition there: the coefficient copies of the
+projection, reconstruction and update array, the sequencer's settings, line,
+pass and record copies, the peak fit's group record, the edge filter's weights,
+the port B capture, and the arms of the register file and the result FIFO's
+output stage that repeated their gate's enable. These registers now load on
+every edge their gate passes, so their function depends on the gate. The
+condition stays where one gate serves several registers under finer enables, as
+for the three result FIFO slots and the divider's step 0 test.
+
 SRAM port A is enabled only during passes, so the SRAMs draw no read power
 while the stream is idle.
 
@@ -611,19 +678,20 @@ also of ``STATUS.BASIS_REFUSED``: it reaches their synchronous resets directly, 
 tester's budget is 10 ns at every port, in and out, in both scan modes
 (``constraints/capture.sdc``, sign-off mode ``capture``).
 
-The flow times and repairs each mode in its own constraints, as sign-off
-times it. The functional repair holds ``scan_en`` at 0, so the scan paths
-are not repaired for setup at 117 MHz, and hold is repaired in shift and in
-capture after each functional repair. Capture has paths of its own, the reset
-pins through the bypass.
+The flow times and repairs each mode in its own constraints, as sign-off times
+it. The functional repair holds ``scan_en`` at 0, so the scan paths are not
+repaired for setup at the functional clock, and hold is repaired in shift and
+in capture after each functional repair. Capture has paths of its own, the
+reset pins through the bypass.
 
 
 Power
 =====
 
 Power is judged by sign-off on the workload run of the testbench
-(``+test=workload``, 277 us): a basis load over AXI4-Lite, 24 lines back to
-back, a flush and a partial read-back. The line stream takes 111 us of it, from
+(``+test=workload``, 32,423 core cycles, 277 us at release 1.3's 117 MHz): a
+basis load over AXI4-Lite, 24 lines back to back, a flush and a partial
+read-back. The line stream takes 111 us of it at 117 MHz, from
 the first line's first beat to the last word of the last group, and the rest
 is register traffic with the stream idle. We call the power over the line
 stream alone the operating power. It is what the chip's budget must allow
@@ -705,6 +773,14 @@ it stays. The target for release 1.3 is 25.0 mW on the workload, 30% below
 The gates and smaller trees also cut the operating power, where the trees
 and the flops are busier. The measured figures of the release are in the
 release notes and the run record of release 1.3.
+
+Release 1.3 drew 22.25 mW on the workload and 52.34 mW while operating (run
+r15). Release 1.4 keeps the goal of at most 25.0 mW on the workload at 130 MHz,
+although the same cycles now take a tenth less time. The 174 flops that the
+update array gains (Sizing) and any cells sized up for the shorter period must
+therefore be paid for by savings that the release names, each with its figure
+from sign-off's power against release 1.3 (``make operating-power`` for the
+line stream).
 
 
 Floorplan
@@ -1160,12 +1236,20 @@ The power density comes from the sustained-throughput run's activity, and the
 strap widths and pitches set in the power grid script follow from it. The
 resulting drop per rail is recorded in runs/.
 
+Sign-off's ``ir`` check takes the power of the workload run, which averages
+the line stream with long idle stretches. In release 1.3 that was 22.2 mW
+and gave 0.033%, while the line stream alone draws 52.3 mW (run r15). From
+release 1.4 the drop is also taken with the operating window's power, and the
+integration notes give both figures.
+
 
 Budgets
 =======
 
-The external delays and uncertainties are the specification's limits. What
-is left inside the block is:
+The external delays and uncertainties are the specification's limits. The
+port budgets count from the mean clock arrival at the registers of the port's
+clock, as sign-off times them, so the clock tree's insertion delay is not part
+of them. What is left inside the block at 130 MHz is:
 
 .. list-table::
    :header-rows: 1
@@ -1175,57 +1259,183 @@ is left inside the block is:
      - Derivation (ns)
      - Budget inside
    * - ``px_*`` to first flop
-     - 8.547 - 3.4 - 0.25
-     - 4.90 ns
+     - 7.692 - 3.4 - 0.25
+     - 4.04 ns
    * - ``res_tready`` to first flop
-     - 8.547 - 3.8 - 0.25
-     - 4.50 ns
-   * - clock pin to ``res_tvalid``, ``res_tlast``, ``res_tdata``
-     - 8.547 - 3.8 - 0.25
-     - 4.50 ns
+     - 7.692 - 3.8 - 0.25
+     - 3.64 ns
+   * - mean clock arrival to ``res_tvalid``, ``res_tlast``, ``res_tdata``
+     - 7.692 - 3.8 - 0.25
+     - 3.64 ns
    * - ``axil_*`` in and out
-     - 17.094 - 8.5 - 0.5
-     - 8.09 ns
+     - 15.384 - 8.5 - 0.5
+     - 6.38 ns
    * - ``core_rst_n`` to its synchronizer, functional mode
-     - 8.547 - 0.5 x 8.547 - 0.25
-     - 4.02 ns
+     - 7.692 - 0.5 x 7.692 - 0.25
+     - 3.60 ns
    * - ``ctrl_rst_n`` to its synchronizer, functional mode
-     - 17.094 - 0.5 x 17.094 - 0.5
-     - 8.05 ns
+     - 15.384 - 0.5 x 15.384 - 0.5
+     - 7.19 ns
    * - every port in shift mode, core and control chains
      - 40 - 10 - 0.25, 40 - 10 - 0.5
      - 29.75 ns, 29.50 ns
    * - SRAM ``DOUT`` to capture flop, slow corner
-     - 8.547 - 0.25 - 6.56 x 1.05
-     - 1.41 ns plus the SRAM clock advance
+     - 7.692 - 0.25 - 6.69 x 1.05
+     - 0.42 ns plus the SRAM clock advance, less 0.15 to 0.2 ns of OCV
    * - control flop to core flop
-     - 8.547 - 0.25 - 0.2
-     - 8.10 ns
+     - 7.692 - 0.45
+     - 7.24 ns
    * - core flop to control flop
-     - 8.547 - 0.5 - 0.2
-     - 7.85 ns
+     - 7.692 - 0.7
+     - 6.99 ns
    * - hold between the clocks
      - 0.05 + 0.2
      - 0.25 ns needed
 
-The port budgets include the clock insertion delay, so every output is driven
-straight from a flop and every input reaches its first flop through a few
-gates at most (the stream and AXI handshakes).
+The uncertainties between the clocks are the constraints' own, 0.45 ns
+(0.25 + 0.2) into ``core_clk`` and 0.7 ns (0.5 + 0.2) into ``ctrl_clk`` (see
+Clocks and resets). Every output is driven straight from a flop, and every
+input reaches its first flop through a few gates at most (the stream and AXI
+handshakes). Sign-off's ``clocks`` check holds the registers on port paths
+within 300 ps of the mean arrival, or 500 ps with macros, so a port register
+on a late branch eats into its budget.
 
-The SRAM read takes 6.56 ns at the slow corner (5% OCV makes it 6.89 ns), so no
-logic may sit between ``DOUT`` and its capture register. The SRAM clock pins
-are fed 0.5 to 0.9 ns ahead of the flops, set at clock-tree synthesis, which
-adds that much to the read budget and takes it from the setup of the SRAM
-inputs, where the driving flops sit at the pins.
+Note that the hand-off Liberty model counts differently. Its clock-to-output
+arcs run from the clock pin and include the block's clock tree. In the 1.3
+model at the slow corner, ``res_tvalid`` reads 3.47 ns at the 20 fF load, of
+which about 2.6 ns is the tree (the mean ``core_clk`` arrival at slow was 2.581
+ns, ``make clock-report`` on the 1.3 layout). Measured from the clock pin
+against 3.64 ns that leaves 0.17 ns, and a deeper tree at 130 MHz would use it
+up. The chip must therefore balance the block's clock pins with the insertion
+delay, as the integration notes ask (Insertion delay). Inside the block we keep
+the result output registers on a short branch of the tree, within sign-off's
+bound, or build a shallower tree, and sign-off's ``output_setup`` at slow
+judges it.
 
-The early SRAM clock does not cover the SRAM input hold on its own. The
-macros need up to 1.03 ns of hold at the slow corner and 0.40 ns at the fast
-corner. A 0.5 ns advance and about 0.45 ns of clock-to-output, less about
-0.2 ns of OCV on the unshared clock branch, leave a port B data input about
-0.3 ns short at slow. Hold is therefore repaired on every SRAM input at both
-corners, and a few hundred delay cells are budgeted for it.
+SRAM timing
+-----------
 
-Other budgets:
+The SRAMs are timed by the kit's Liberty views of
+``RM_IHPSG13_2P_512x32_c2_bm_bist`` (basis) and
+``RM_IHPSG13_1P_512x32_c2_bm_bist`` (spectrum): the ``slow_1p08V_125C`` view
+at the slow corner and the ``fast_1p32V_m55C`` view at the fast corner (the
+kit has no SRAM view at -40 C, and the flow reads the -55 C one). Every
+figure below is read from those tables at the slow view's index points, with
+the fast view interpolated linearly to the same slews, and is the later of
+the larger of rise and fall.
+
+The read access (``A_CLK`` or ``B_CLK`` to ``DOUT``) grows with the clock
+slew at the SRAM's clock pin and with the load on ``DOUT``. The load is the
+pin buffer beside each output and the short wire to it, 5 to 35 fF. For the
+clock slew we take about 60 ps and allow up to about 190 ps.
+
+.. list-table:: Read access at the slow corner (ns)
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Clock slew
+     - ``DOUT`` load
+     - Basis (2P)
+     - Spectrum (1P)
+   * - 8 ps
+     - 0.8 fF
+     - 6.56
+     - 6.38
+   * - 62 ps
+     - 5.1 fF
+     - 6.59
+     - 6.41
+   * - 62 ps
+     - 10 fF
+     - 6.60
+     - 6.43
+   * - 62 ps
+     - 34 fF
+     - 6.65
+     - 6.48
+   * - 192 ps
+     - 5.1 fF
+     - 6.62
+     - 6.45
+   * - 192 ps
+     - 34 fF
+     - 6.69
+     - 6.51
+
+The first row is the table's first entry, which release 1.3 took as the access
+(design review, Review of the 130 MHz plan). At 130 MHz the budget is taken at
+the last row, the basis SRAM's 6.69 ns. With sign-off's 5% OCV that is 7.02 ns,
+and 7.692 - 0.25 - 7.02 leaves 0.42 ns (0.60 ns for the spectrum SRAMs). The
+SRAM clock pins are fed ahead of the flops, which adds the advance to this
+budget. The SRAM's clock and the capture flop's clock part somewhere in the
+tree, and below that point sign-off derates one branch late and the other early
+by 5%, about 0.15 to 0.2 ns together. No logic may sit between ``DOUT`` and its
+capture register, because what is left must carry the pin buffer, the wire and
+the flop's setup.
+
+At 130 MHz the SRAM clock advance is set to about 1.0 to 1.5 ns at the slow
+corner (0.5 to 0.9 ns in release 1.3), at clock-tree synthesis. That gives the
+read 0.42 + 1.0 - 0.2 = 1.22 ns to 0.42 + 1.5 - 0.15 = 1.77 ns. The advance
+comes out of the SRAM input paths, whose launching flops see the clock later,
+so it cannot grow freely. The inputs must meet the SRAMs' own setup and hold:
+
+.. list-table:: SRAM input setup and hold, worst case (ns)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Pins
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - address (``ADDR``)
+     - -0.47
+     - 1.02
+     - -0.07
+     - 0.49
+   * - data and mask (``DIN``, ``BM``)
+     - -0.71 (-0.59)
+     - 1.09 (0.96)
+     - -0.12 (-0.09)
+     - 0.43 (0.39)
+   * - enables (``MEN``, ``WEN``, ``REN``)
+     - 0.56
+     - 0.57
+     - 0.31
+     - 0.34
+
+The figures are the worst over clock slews of 62 to 192 ps and data slews of
+8 to 192 ps. Setup is worst at the low clock slew and the high data slew, hold
+at the high clock slew and the low data slew. Where the two macros differ, the
+spectrum SRAM's figure is in parentheses. Over the whole table, with slews up
+to 595 ps, an enable's setup reaches 0.97 ns and an address's hold 1.38 ns at
+slow, and sign-off times every pin at its own slew. Release 1.3's hold figures
+of 1.03 ns at slow and 0.40 ns at fast were the first entries of the basis
+SRAM's data hold tables.
+
+The tightest input is an enable. Launched at the mean clock arrival, it has
+7.692 - 0.25 - 1.5 - 0.56 - 0.2 = 5.18 ns at an advance of 1.5 ns (5.68 ns at
+1.0 ns) for the flop, the wire across the block and the driver beside the
+pin. Address and data have more, since their setup is negative.
+
+For hold the advance works the other way. With 1.0 ns of advance and about
+0.45 ns of clock-to-output, less 0.2 ns of OCV, a data input at the slow
+corner clears its 1.09 ns of hold by about 0.16 ns. At the fast corner the
+whole tree, and the advance with it, is about 0.4 times as long as at slow
+(mean ``core_clk`` arrival 1.035 against 2.581 ns in 1.3), so the advance
+comes to about 0.4 to 0.6 ns against 0.43 ns of hold. Hold is therefore still
+repaired on every SRAM input at both corners.
+
+The kit's SRAM views give no minimum cycle time. None of the six views of the
+two macros (slow, typical and fast) has a ``min_period``. Each clock pin has
+only a minimum pulse width for the high phase, 0.40 ns at slow, 0.21 ns at
+typical and 0.12 ns at fast, against a high phase of about 3.85 ns at
+7.692 ns. At 130 MHz the SRAMs therefore rest on their access time and their
+minimum pulse width only. Whether the array's own cycle fits in 7.692 ns is
+not stated by the models and cannot be checked from them.
+
+Other budgets
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -1268,6 +1478,11 @@ is still well under the ceiling of 64,000. About two fifths of the difference
 is the synthesized netlist, which came out above the plan's estimate, and the
 rest is what the flow adds for the ties, the pins, the SRAMs, the clock trees
 and repair.
+
+Release 1.4 adds 174 flops to the update array: the residual copies in its
+slices, 2 lanes x 3 components x 13 bits = 78, and the fifth ``basis_delay``
+stage, 3 components x 32 bits = 96. With ``COMPONENTS`` = K the copies come to
+26K flops and the stage to 32K. The figures below are those of run r06.
 
 Cell count
 ----------
