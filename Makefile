@@ -10,6 +10,7 @@ include views.mk
 include images.mk
 include chip.mk
 include release12.mk
+include release13.mk
 include identification.mk
 include power.mk
 

@@ -21,7 +21,8 @@ release-1.2:
 release-1.2-power:
 	cd $(RELEASE12_OUT) && signoff run signoff/ttp.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/power
 
-# The same operating window on the rebuilt 1.2 layout
+# Release 1.3's operating window (117 MHz workload) on the rebuilt 1.2 layout, since
+# 1.2 has none of its own and the working tree's is written for the 130 MHz workload
 release-1.2-operating:
-	cp signoff/ttp_operating.toml $(RELEASE12_OUT)/signoff/ttp_operating.toml
+	git show ada0e958bd8fdbae281f73cbd5f57d6c0436817c:signoff/ttp_operating.toml > $(RELEASE12_OUT)/signoff/ttp_operating.toml
 	cd $(RELEASE12_OUT) && signoff run signoff/ttp_operating.toml -j $(SIGNOFF_JOBS) --only power --out build/signoff/operating
