@@ -88,3 +88,12 @@ set_input_delay {*}$ctrl -max [expr {0.5 * $ctrl_period}] [get_ports {scan_in[7]
 set_input_delay {*}$ctrl -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ctrl -max [expr {0.5 * $ctrl_period}] [get_ports {scan_out[7]}]
 set_output_delay {*}$ctrl -min 0.0 [get_ports {scan_out[7]}]
+
+# Update array rounding
+# RATE reaches the lane copies of the update array on the edge after a pass start and
+# holds for the rest of the pass, while the first word's rounding is registered seven
+# edges after the start. The path from the copies through the shifter, the adder and
+# the saturation is therefore timed over two cycles. An assertion in the update array
+# checks that RATE holds on every edge but the two after a start.
+set_multicycle_path -setup 2 -from [get_cells {u_basis_update.lane_rate*}] -to [get_cells {u_basis_update.updated_basis*}]
+set_multicycle_path -hold 1 -from [get_cells {u_basis_update.lane_rate*}] -to [get_cells {u_basis_update.updated_basis*}]

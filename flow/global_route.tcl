@@ -69,10 +69,12 @@ estimate_parasitics -global_routing
 
 # Setup on the routed estimates, which read about 1 ns worse than the placement's
 # on the deep paths of the reconstruction, projection and update arrays
-global_route -start_incremental
+# Incremental routing around this repair stopped on a routing edge whose usage had
+# wrapped below zero (GRT-0229, usage 65534), so the repaired placement is routed
+# again whole.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/5_1_congestion_setup.rpt
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build/5_1_congestion_setup.rpt
 estimate_parasitics -global_routing
 report_stage "global route setup"
 repair_timing -hold -hold_margin 0.05

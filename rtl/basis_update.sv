@@ -53,6 +53,11 @@ module basis_update #(
     end
   end
 
+  // RATE settles on the edge after a pass start and then holds for the whole pass, so
+  // the rounding path from the lane copies is timed over two cycles (functional
+  // constraints). The first word's rounding comes seven edges after a start.
+  assert property (@(posedge clk) !coefficient_load && !$past(coefficient_load) |-> $stable(rate));
+
   // basis words held until the products are known, edges 3 to 7
   always_ff @(posedge clk) begin
     basis_delay[3] <= basis;

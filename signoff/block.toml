@@ -122,6 +122,13 @@ patch = "tests/faults/late_coefficient_load.patch"
 command = "make latency-rtl"
 says = "COEF LATENCY FAIL: 8 cycles from the pins, over the limit of 7"
 
+# RATE reaches the update array one edge late, which the assertion behind the update
+# array's two-cycle rounding path must catch though results are unchanged
+[[fault]]
+name = "late_pass_rate"
+patch = "tests/faults/late_pass_rate.patch"
+fails = "bench"
+
 [[fault]]
 name = "pass_spacing_521"
 patch = "tests/faults/pass_spacing_521.patch"
