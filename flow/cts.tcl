@@ -332,127 +332,134 @@ proc pick_feed {inst domain outputs wanted correction} {
 # and the split and the long-wire repeaters above add a level to some branches only,
 # so the registers' arrivals at slow fall into groups about 0.5 ns apart (run r17).
 # Each gate whose registers sit off the registers' median, and each buffer whose
-# registers arrive over 0.2 ns late, is fed from another point of the tree of its own
+# registers arrive over 0.15 ns late, is fed from another point of the tree of its own
 # domain that moves its registers onto the median. A missed guess corrects the next
 # round.
+# The pass runs once on the built tree and once more after the SRAM taps and the
+# ctrl_clk delay, which load the tree's nets and move some leaves again.
+proc balance_core_clk {target stage} {
+  global padded
+  set corrections {}
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [walk_core_tree] outputs gates leaves
+    set domains {}
+    foreach entry $outputs {
+      dict set domains [[[lindex $entry 0] getInst] getName] [lindex $entry 1]
+    }
+    set movable {}
+    dict for {name gate} $gates {
+      dict set movable $name $gate
+    }
+    dict for {net registers} $leaves {
+      set driver [driver_of [[lindex $registers 0] getNet]]
+      if {$driver ne "NULL" && [dict exists $domains [$driver getName]] && ![dict exists $movable [$driver getName]]} {
+        dict set movable [$driver getName] [list $driver [dict get $domains [$driver getName]]]
+      }
+    }
+    set moved 0
+    dict for {name entry} $movable {
+      lassign $entry inst domain
+      set times [register_times [gate_registers $inst]]
+      if {![llength $times]} {
+        continue
+      }
+      set offset [expr {[mean_of $times] - $target}]
+      set is_gate [dict exists $gates $name]
+      if {($is_gate && abs($offset) < 0.08) || (!$is_gate && $offset < 0.15)} {
+        continue
+      }
+      set correction [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
+      set input [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
+      set arrival [slow_arrival [sta_pin $input]]
+      if {$arrival eq ""} {
+        continue
+      }
+      set wanted [expr {$arrival - $offset}]
+      lassign [pick_feed $inst $domain $outputs $wanted $correction] input output guess
+      # A new feed must gain at least half the offset, or the cell stays where it is.
+      if {$output eq "" || abs($guess - $wanted) > 0.5 * abs($offset)} {
+        continue
+      }
+      $input disconnect
+      $input connect [$output getNet]
+      dict set fed $name [list $inst $input $guess $correction]
+      incr moved
+      update_arrivals
+    }
+    estimate_parasitics -placement
+    update_arrivals
+    if {[info exists fed]} {
+      dict for {name entry} $fed {
+        lassign $entry inst input guess correction
+        set actual [slow_arrival [sta_pin $input]]
+        if {$actual ne ""} {
+          dict set corrections $name [expr {$correction + $actual - $guess}]
+        }
+      }
+      unset fed
+    }
+    puts "cts: round $round fed $moved clock cells from new points"
+    if {$moved == 0} {
+      break
+    }
+  }
+  report_clock_arrivals "$stage branches balanced"
+
+  # Early leaves
+  # Leaf nets whose registers still arrive more than 0.15 ns before the median get a
+  # buffer in front of those registers, twice at most.
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [walk_core_tree] outputs gates leaves
+    set added 0
+    dict for {name registers} $leaves {
+      set times [register_times $registers]
+      if {![llength $times]} {
+        continue
+      }
+      set mean [mean_of $times]
+      if {$mean > $target - 0.15} {
+        continue
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]] / [llength $registers]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]] / [llength $registers]}]
+      insert_buffer -net [get_nets $name] -load_pins [lmap iterm $registers {sta_pin $iterm}] \
+        -buffer_cell [expr {$mean < $target - 0.3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clock_pad_$padded -net_name clock_pad_net_$padded
+      [[lindex $registers 0] getNet] setSigType CLOCK
+      incr padded
+      incr added
+    }
+    estimate_parasitics -placement
+    update_arrivals
+    puts "cts: round $round padded $added early leaves"
+    if {$added == 0} {
+      break
+    }
+  }
+  report_clock_arrivals "$stage leaves balanced"
+
+  # The latest leaves, for the record
+  lassign [walk_core_tree] outputs gates leaves
+  set late {}
+  dict for {name registers} $leaves {
+    set times [register_times $registers]
+    if {[llength $times]} {
+      lappend late [list [mean_of $times] [llength $times] $name]
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 9] {
+    puts [format "cts: late leaf %.3f ns, %d registers, %s" {*}$entry]
+  }
+
+}
+
 update_arrivals
 lassign [walk_core_tree] outputs gates leaves
 set target [median_of [register_times [concat {*}[dict values $leaves]]]]
 puts [format "cts: core_clk registers' median at slow %.3f ns" $target]
-set corrections {}
-for {set round 0} {$round < 4} {incr round} {
-  lassign [walk_core_tree] outputs gates leaves
-  set domains {}
-  foreach entry $outputs {
-    dict set domains [[[lindex $entry 0] getInst] getName] [lindex $entry 1]
-  }
-  set movable {}
-  dict for {name gate} $gates {
-    dict set movable $name $gate
-  }
-  dict for {net registers} $leaves {
-    set driver [driver_of [[lindex $registers 0] getNet]]
-    if {$driver ne "NULL" && [dict exists $domains [$driver getName]] && ![dict exists $movable [$driver getName]]} {
-      dict set movable [$driver getName] [list $driver [dict get $domains [$driver getName]]]
-    }
-  }
-  set moved 0
-  dict for {name entry} $movable {
-    lassign $entry inst domain
-    set times [register_times [gate_registers $inst]]
-    if {![llength $times]} {
-      continue
-    }
-    set offset [expr {[mean_of $times] - $target}]
-    set is_gate [dict exists $gates $name]
-    if {($is_gate && abs($offset) < 0.08) || (!$is_gate && $offset < 0.2)} {
-      continue
-    }
-    set correction [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
-    set input [$inst findITerm [expr {$is_gate ? "CLK" : "A"}]]
-    set arrival [slow_arrival [sta_pin $input]]
-    if {$arrival eq ""} {
-      continue
-    }
-    set wanted [expr {$arrival - $offset}]
-    lassign [pick_feed $inst $domain $outputs $wanted $correction] input output guess
-    # A new feed must gain at least half the offset, or the cell stays where it is.
-    if {$output eq "" || abs($guess - $wanted) > 0.5 * abs($offset)} {
-      continue
-    }
-    $input disconnect
-    $input connect [$output getNet]
-    dict set fed $name [list $inst $input $guess $correction]
-    incr moved
-    update_arrivals
-  }
-  estimate_parasitics -placement
-  update_arrivals
-  if {[info exists fed]} {
-    dict for {name entry} $fed {
-      lassign $entry inst input guess correction
-      set actual [slow_arrival [sta_pin $input]]
-      if {$actual ne ""} {
-        dict set corrections $name [expr {$correction + $actual - $guess}]
-      }
-    }
-    unset fed
-  }
-  puts "cts: round $round fed $moved clock cells from new points"
-  if {$moved == 0} {
-    break
-  }
-}
-report_clock_arrivals "branches balanced"
-
-# Early leaves
-# Leaf nets whose registers still arrive more than 0.15 ns before the median get a
-# buffer in front of those registers, twice at most.
 set padded 0
-for {set round 0} {$round < 2} {incr round} {
-  lassign [walk_core_tree] outputs gates leaves
-  set added 0
-  dict for {name registers} $leaves {
-    set times [register_times $registers]
-    if {![llength $times]} {
-      continue
-    }
-    set mean [mean_of $times]
-    if {$mean > $target - 0.15} {
-      continue
-    }
-    set x [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]] / [llength $registers]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]] / [llength $registers]}]
-    insert_buffer -net [get_nets $name] -load_pins [lmap iterm $registers {sta_pin $iterm}] \
-      -buffer_cell [expr {$mean < $target - 0.3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}] \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_pad_$padded -net_name clock_pad_net_$padded
-    [[lindex $registers 0] getNet] setSigType CLOCK
-    incr padded
-    incr added
-  }
-  estimate_parasitics -placement
-  update_arrivals
-  puts "cts: round $round padded $added early leaves"
-  if {$added == 0} {
-    break
-  }
-}
-report_clock_arrivals "leaves balanced"
-
-# The latest leaves, for the record
-lassign [walk_core_tree] outputs gates leaves
-set late {}
-dict for {name registers} $leaves {
-  set times [register_times $registers]
-  if {[llength $times]} {
-    lappend late [list [mean_of $times] [llength $times] $name]
-  }
-}
-foreach entry [lrange [lsort -real -decreasing -index 0 $late] 0 9] {
-  puts [format "cts: late leaf %.3f ns, %d registers, %s" {*}$entry]
-}
-
+balance_core_clk $target tree
 # ctrl_clk balanced to core_clk
 # ctrl_clk has far fewer registers, so its tree is shorter. Paths cross between the
 # clocks, so buffers at its root bring its mean latency up to core_clk's.
@@ -578,6 +585,12 @@ for {set round 0} {$round < 5} {incr round} {
   estimate_parasitics -placement
   puts "cts: round $round moved $moved SRAM clock taps"
 }
+update_arrivals
+lassign [walk_core_tree] outputs gates leaves
+set target [median_of [register_times [concat {*}[dict values $leaves]]]]
+puts [format "cts: core_clk registers' median at slow after the taps %.3f ns" $target]
+balance_core_clk $target taps
+
 dict for {sram iterms} $sram_clocks {
   foreach iterm $iterms {
     set slow [sram_advance $iterm slow]
