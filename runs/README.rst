@@ -199,3 +199,31 @@ before the clock tree. Each row has a record beside this file.
      - n/a
      - 862 extra rules, 0 markers (12,700 s)
      - n/a
+   * - r17
+     - de207bc
+     - release 1.3's RTL and flow at 130 MHz, through the clock tree
+     - -0.469 at the clock tree (placement estimate)
+     - -56.5
+     - +0.050 (fast)
+     - not run
+     - not run
+     - 3,042 registers, ``core_clk`` 2.35 to 3.54 ns at slow
+   * - r18
+     - ada0e95
+     - release 1.3 rebuilt from its commit (``make release-1.3``), GDS
+       sha256 equal; its power on the workload and the operating window
+     - +0.309 (1.3 flow's final report)
+     - 0
+     - +0.078 (fast)
+     - n/a
+     - 0 router violations (not checked again)
+     - 22.247 mW workload, 52.342 mW operating
+   * - r19
+     - 0d359d9 to 6e7d9a3
+     - first 1.4 layout: final by hand, sign-off's timing and power groups
+     - -0.255 at the tree, -0.550 at global route, +0.160 (sign-off)
+     - 0 (sign-off)
+     - +0.080 (fast)
+     - 0 at global route
+     - 0 router violations; DRC and LVS not run
+     - 25.60 mW (goal 25.0 missed), ``core_clk`` 2.02 to 2.85 ns at slow
