@@ -117,6 +117,40 @@ if {$best_change < 0} {
   }
 }
 
+# Clock pads on wide leaves
+# The tree stage puts one buffer at the centre of an early leaf's registers, a buf_2
+# where the leaf is only a little early. Where those registers spread wide, such a
+# pad drove 198 ps of clock slew at typical on the routed wires (run r20), against
+# sign-off's 150 ps. A pad whose net spans over 150 um becomes a buf_4, over 400 um
+# a buf_8, and the repairs below time the new arrivals.
+set sizes {sg13g2_buf_2 0 sg13g2_buf_4 1 sg13g2_buf_8 2}
+set upsized 0
+foreach inst [$block getInsts] {
+  if {![string match clock_pad_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set xs [list $x]
+  set ys [list $y]
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set wanted [expr {$span > 400 ? "sg13g2_buf_8" : $span > 150 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $sizes $master] && [dict get $sizes $wanted] > [dict get $sizes $master]} {
+    $inst swapMaster [[ord::get_db] findMaster $wanted]
+    puts [format "eco: %s spans %.0f um, %s becomes %s" [$inst getName] $span $master $wanted]
+    incr upsized
+  }
+}
+puts "eco: $upsized clock pads upsized"
+
 # Electrical repair on the extracted wires. In the release build two sg13g2_buf_1 of
 # the pixel input drove 325 and 329 fF of routed wire at slow, against a limit of
 # 300 fF, where the global route had estimated less.

@@ -27,7 +27,7 @@ GROUP_LIMIT_PCT = 1.0
 SUM_LIMIT_PCT = 0.1
 
 FLOW_CLASSES = [
-    ("clock tree", re.compile(r"clkbuf_|clkload|sram_clock_buffer_|ctrl_clk_delay_|delaybuf_")),
+    ("clock tree", re.compile(r"clkbuf_|clkload|sram_clock_buffer_|ctrl_clk_delay_|delaybuf_|clock_pad_|clock_split_")),
     ("spares", re.compile(r"spare_")),
     ("hold buffers", re.compile(r"hold\d")),
     ("port buffers", re.compile(r"(input|output)\d")),
