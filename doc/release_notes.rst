@@ -2,6 +2,81 @@
 Timing-tool processor: release notes
 =========================================
 
+Release 1.4
+===========
+
+Release 1.4 is a 130 MHz grade of the block for a front end that reaches a
+250 kHz line rate: ``core_clk`` at 7.692 ns and ``ctrl_clk`` at 15.384 ns,
+still the core clock divided by two. The function, the register map
+(``INFO.REVISION`` reads 1), the outline, the pins and their order, the 520
+cycles a line and the coefficient latency of 7 cycles are those of release
+1.3. The layout has new base layers.
+
+The release is not signed off. Its candidate, a clean clone of commit c3ca36c
+built with an empty ``build/`` and then moved to the commits that add its
+views, its sign-off record and a chip-level SDC fix, gave SIGNOFF OPEN: every
+check passed but the power goal, which stands in ``signoff/pending``
+(run r20). The GDS has the sha256
+``310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a``.
+
+.. list-table:: Main figures (sign-off unless marked)
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - clock period
+     - 8.547 ns
+     - 7.692 ns
+   * - setup at slow, functional
+     - +0.309 ns
+     - +0.250 ns
+   * - hold at fast
+     - +0.078 ns
+     - +0.076 ns
+   * - power on the workload
+     - 22.25 mW
+     - 25.585 mW (goal 25.0, missed)
+   * - ``core_clk`` at the registers, slow (``make clock-report``)
+     - 2.064 to 3.069 ns
+     - 2.390 to 2.868 ns
+   * - hold buffers in the layout
+     - 404
+     - 440
+   * - cell area
+     - 650,970 um2
+     - 659,631 um2
+
+Changed
+-------
+
+* Pipeline: the update array registers the residual pair again in each
+  component-lane slice, so the port B write moves from edge 8 to edge 9
+  (specification, Pipeline). The sequencer and the pass spacing are
+  unchanged.
+* Registers behind a clock gate no longer repeat the gate's enable
+  (specification, Clock gates). Branch coverage went from 91.0% to 98.8%.
+* Timing at 7.692 ns (run r17): a ``running`` flag for the enables, the
+  rounding half registered, the lane copies kept apart, and the access
+  address loaded without the pins' px_sol test. The rounding from the
+  ``RATE`` copies is a two-cycle path, held by an assertion.
+* Clock trees: gated and free branches balanced to the registers' median
+  twice at the tree stage, the SRAM clocks advanced by 1.2 to 1.5 ns, and wide
+  clock pads upsized in the ECO.
+* Global route routes the repaired placement again whole, since incremental
+  routing around setup repair stopped on GRT-0229.
+* ``make release-1.3`` rebuilds release 1.3 and found its sha256 (run r18).
+  ``make power-compare`` now sets 1.4 against that rebuild.
+
+Open and known limits
+---------------------
+
+* Power: 25.585 mW against 25.0 mW, after three attempts on the clock
+  trees' delay-buffer chains (run r20).
+* The kit's extra DRC rules were not run on the 1.4 layout, and
+  ``--release`` was not run.
+* The README lists the rest.
+
 Release 1.3
 ===========
 

@@ -227,3 +227,14 @@ before the clock tree. Each row has a record beside this file.
      - 0 at global route
      - 0 router violations; DRC and LVS not run
      - 25.60 mW (goal 25.0 missed), ``core_clk`` 2.02 to 2.85 ns at slow
+   * - r20
+     - c3ca36c (views 75c9553)
+     - 1.4 release candidate from a clean clone, ECO, sign-off; three power
+       attempts
+     - -0.013 at the tree, -0.438 at global route, +0.250 (sign-off)
+     - 0 (sign-off)
+     - +0.076 (fast)
+     - 0 at global route
+     - 0 router violations, DRC (main rules) and LVS passed
+     - 659,631 um2 cells, 25.585 mW (goal 25.0 missed), ``core_clk`` 2.39
+       to 2.87 ns at slow

@@ -78,6 +78,6 @@ gone, and the flip-flops more, from about 230 added registers.
 43 at global route, 70 at the ECO).
 
 What followed: the balance runs a second time after the SRAM taps (commit
-d54763c), and the delay buffers that drive only their chain's next buffer
-become ``sg13g2_buf_2`` at the tree stage. DRC, LVS, routing, the power grid
-and the function checks were not run on this layout.
+d54763c), and run r20 tried three ways of cutting the delay buffers' power.
+DRC, LVS, routing, the power grid and the function checks were not run on this
+layout.
