@@ -60,6 +60,16 @@ hold buffers (282 at the tree, 39 at global route, 119 at the ECO; 1.3: 404).
      - 650,970 um2
      - 659,631 um2
 
+Sign-off on the candidate (``signoff run signoff/ttp.toml``, 1,579 s)::
+
+    SIGNOFF OPEN ttp (not signed off): 31 passed; open: goals; not applicable: frozen, levels
+    fail power_mw: 25.585 (at most 25) [open: ...]
+
+By group: clock 5.043, sequential 6.453, combinational 3.307, SRAMs 10.782 mW.
+Static IR drop 0.046% (0.554 mV) on VSS and 0.043% on VDD at the 200 um feed.
+All 15 planted faults were caught, ``late_pass_rate`` by the workload run's
+assertion.
+
 Power attempts
 --------------
 

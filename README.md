@@ -10,7 +10,7 @@ The picture is the placed design of release 1.3, cells coloured by unit and the 
 
 **Release 1.4, the 130 MHz grade: not signed off.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns, against the specification's new limits. Function, register map (`INFO.REVISION` reads 1), outline, pins and their order are those of 1.3, and the layout has new base layers. One target is missed: the power on the sign-off workload is 25.585 mW against the goal of at most 25.0 mW, and stands in `signoff/pending` after three attempts (run r20). Everything else that sign-off judges passed.
 
-The release candidate was built from a clean clone of commit c3ca36c with an empty `build/` (`make final views`, 8 threads), GDS sha256 `310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a`. The clone then took the commits that add its views (75c9553), its `runs/signoff.csv` (4d1bc14) and the chip-level SDC fix (551e4d6), none of which is an input of the flow, and on that build `signoff run signoff/ttp.toml` gave SIGNOFF OPEN (run r20; see the table below for what it judged). `--release` was not run, since the open power goal fails it by design. The views check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan check and the spare check passed on the same build. A second clean build of the final commit was not made. The figures below come from that candidate (run r20) unless marked.
+The release candidate was built from a clean clone of commit c3ca36c with an empty `build/` (`make final views`, 8 threads), GDS sha256 `310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a`. The clone then took the commits that add its views (75c9553), its `runs/signoff.csv` (4d1bc14) and the chip-level SDC fix (551e4d6), none of which is an input of the flow, and on that build `signoff run signoff/ttp.toml` gave SIGNOFF OPEN in func, shift and capture at every corner: 31 checks passed, `goals` open on power, `frozen` and `levels` had nothing to judge, and the planted faults were all caught (1,579 s, run r20). `--release` was not run, since the open power goal fails it by design. The views check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan check and the spare check passed on the same build. A second clean build of the final commit was not made. The figures below come from that candidate (run r20) unless marked.
 
 What 1.4 changed, each from a report that called for it (runs r17, r19, r20):
 
@@ -37,8 +37,8 @@ What 1.4 changed, each from a report that called for it (runs r17, r19, r20):
 | Pins | all signal pins on the south edge, backbone order | 194 on the south edge, in file order | `make check-floorplan` |
 | Four-state reset | no control output unknown after reset | pass on the synthesized netlist | `make fourstate` |
 | Size | about 32,000 cells placed | 45,164 synthesized cells, 659,631 um2 of cells | sign-off `size` |
-| Static IR drop | at most 3% per rail | passed (sign-off `ir`) | sign-off `ir` |
-| Routing, DRC, LVS, antennas | clean, no waiver | passed (main rules) | sign-off |
+| Static IR drop | at most 3% per rail | 0.046% (0.55 mV) worst rail at the 200 um TopMetal2 feed, 25.6 mW | sign-off `ir`, `power` |
+| Routing, DRC, LVS, antennas | clean, no waiver | 0 router violations, DRC (590 main rules) and LVS passed, antennas passed | sign-off |
 | Kit's extra DRC rules | clean | not run on the 1.4 layout | see Open items |
 | Hand-off views | readable by the tools that consume them | views check 0 failed; chip-level trial PASS | `make views-check`, `make chip-trial` |
 | Release 1.3 rebuild | its sha256 | `27593929...` found again | `make release-1.3`, run r18 |
