@@ -14,78 +14,98 @@ them.
 The corners named below are slow (1.08 V, 125 C, maximum RC), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Timing includes 5% OCV.
 
-The figures of these notes come from release 1.3, commit 2697a5f and its
-records (GDS sha256 ``27593929...``), unless a table names another release.
-``make clock-report``, ``make ir-feeds``, ``make operating-power`` and ``make
-revision-trial`` ran on a build of that layout whose GDS has the release
-build's sha256, and sign-off's figures are those of the release records
-(run r15).
+The figures of these notes come from run r20, the release 1.4 candidate: a
+clean clone of commit c3ca36c with the views of commit 75c9553, whose GDS has
+the sha256 ``310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a``.
+A table that gives another release names it. On that build ``make signoff``
+wrote the views and stopped at their check, because ``runs/signoff.csv``
+still held release 1.3's record (see How the views are checked). The own
+scripts then ran with ``make -k``, and ``signoff run signoff/ttp.toml
+--record`` wrote the record of run r20. With that record and the chip-level
+trial's SDC translation of commit 551e4d6, ``signoff run signoff/ttp.toml``
+on the same build gave SIGNOFF OPEN: 31 checks passed, among them every
+timing, power, IR, DRC, LVS and planted-fault check, and the power goal is
+open at 25.58 mW against 25.0 mW. The candidate is therefore not signed off.
+``make clock-report``, ``make ir-feeds`` and the operating window's power and
+IR ran on the same build.
 
-
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is a new layout with new base layers, made for power. For the
-chip it is a block of the same outline, pins, pin order, supply straps and
-function as release 1.2, so the floorplan and routing around it do not
-change. The register map is that of 1.2, and ``INFO`` still reads
+Release 1.4 is a 130 MHz grade of the block, a new layout with new base
+layers. For the chip it has the outline, pins, pin order, supply straps and
+function of release 1.3, so the floorplan and routing around it do not
+change. The register map is that of 1.3, and ``INFO`` still reads
 0x0000_0013. What does change for the chip:
 
-* Power. The block draws 22.25 mW on the sign-off workload (36.03 mW in 1.2)
-  and 52.34 mW while the line stream runs (72.34 mW in 1.2). The second
-  figure is the one for the chip's power budget while the detector takes
-  data: it is sign-off's power over the window of the workload run from the
-  first line's first beat to the last word of the last result group
-  (``signoff/ttp_operating.toml``, 157.9 to 269.2 us). With the stream idle
-  and only register traffic, the block draws about 2.1 mW (11.7 mW in 1.2).
-* Clock arrivals. The trees are built of smaller buffers and 20 clock gates
-  now stand in them, so the insertion delay is a little longer and the
-  spread at the registers wider (Insertion delay). The chip balances to the
-  mean arrival, as before.
-* Timing models. The Liberty models were rewritten. The abstract LEF is
-  unchanged.
-* A mask set. A chip that holds the 1.1 or 1.2 block needs every mask again.
+* Clocks. ``core_clk`` runs at 130 MHz and ``ctrl_clk`` at 65 MHz (Clocks).
+  The external delays at the ports are those of 1.3, so the chip's part of
+  each port budget stays the same and the block keeps less inside (Port
+  budgets).
+* Power. The block draws 25.58 mW on the sign-off workload (22.25 mW in 1.3
+  at 117 MHz) and 59.71 mW while the line stream runs (52.34 mW in 1.3). The
+  second figure is the one for the chip's power budget while the detector
+  takes data. It is sign-off's power over the window of the workload run from
+  the first line's first beat to the last word of the last result group
+  (``signoff/ttp_operating.toml``, 142.09 to 242.22 us). Outside that window,
+  with the stream idle and only register traffic, the block draws about
+  2.7 mW, the workload's energy less the window's over the remaining 149 us
+  (about 2.1 mW in 1.3).
+* Clock arrivals. The gated and free branches of ``core_clk`` are balanced
+  to one mean, so the spread at the registers is about half that of 1.3, and
+  the SRAM clocks run about 1.2 ns ahead of the registers at slow (Insertion
+  delay). The chip balances to the mean arrival, as before.
+* Timing models and abstract. The Liberty models were rewritten. The
+  abstract LEF was rewritten as well, because each pin carries its own Metal2
+  wire of the new routing, but every pin shape and strap is that of 1.3.
+* A mask set. A chip that holds an earlier block needs every mask again.
 
-.. list-table:: Power by group, mW (sign-off, typical corner)
+The table gives sign-off's power by group at the typical corner, for 1.3 from
+run r18 (``make release-1.3``, each release on its own workload and window)
+and for 1.4 from run r20. The 1.4 workload figure is the ``--record`` run
+above, and the operating figure is ``signoff run signoff/ttp_operating.toml
+--only power,ir`` on the same build.
+
+.. list-table:: Power by group, mW (sign-off, typical corner, runs r18 and r20)
    :header-rows: 1
 
    * - Group
-     - Workload 1.2
      - Workload 1.3
-     - Operating 1.2
+     - Workload 1.4
      - Operating 1.3
+     - Operating 1.4
    * - clock trees and gates
-     - 13.39
      - 3.89
-     - 22.20
+     - 5.04
      - 6.99
+     - 8.94
    * - flip-flops
-     - 9.66
      - 5.35
-     - 16.46
+     - 6.45
      - 11.63
+     - 14.13
    * - logic
-     - 3.28
      - 3.30
-     - 7.80
+     - 3.31
      - 7.84
+     - 7.87
    * - SRAMs
      - 9.70
-     - 9.70
+     - 10.78
      - 25.88
-     - 25.88
+     - 28.77
    * - total
-     - 36.03
      - 22.25
-     - 72.34
+     - 25.58
      - 52.34
+     - 59.71
 
 
 Clocks
 ======
 
-``core_clk`` runs at 117 MHz (8.547 ns). ``ctrl_clk`` must be ``core_clk``
-divided by two in the chip's clock block (58.5 MHz, 17.094 ns) with a 50% duty
+``core_clk`` runs at 130 MHz (7.692 ns). ``ctrl_clk`` must be ``core_clk``
+divided by two in the chip's clock block (65 MHz, 15.384 ns) with a 50% duty
 cycle, so that every rising edge of ``ctrl_clk`` coincides with a rising edge
 of ``core_clk``. The block times every path between the two clocks as a
 single-cycle path and has no synchronizers between them.
@@ -99,75 +119,109 @@ other. Inside the block ``ctrl_clk`` is balanced to ``core_clk`` (Insertion dela
 Insertion delay
 ---------------
 
-Both clock trees are deep (0.8 to 3.1 ns, depending on the corner). The
-chip's clock tree must treat each clock pin of the block as a sink with the
-block's mean register arrival as its insertion delay, so that the block's
-registers see a clock edge at the same time as the backbone's registers. The
-port budgets count from that edge. If the chip balances only to the pins, the
-backbone's short paths into the block will fail hold by about the insertion
-delay.
+Both clock trees are deep (about 1.0 to 2.9 ns at the registers, depending
+on the corner). The chip's clock tree must treat each clock pin of the block
+as a sink with the block's mean register arrival as its insertion delay, so
+that the block's registers see a clock edge at the same time as the
+backbone's registers. The port budgets count from that edge. If the chip
+balances only to the pins, the backbone's short paths into the block will fail
+hold by about the insertion delay.
 
-The table is ``make clock-report`` on the 1.3 layout, on the extracted
-parasitics scaled per corner as in sign-off. It counts the registers only. The
-SRAM clock pins are fed earlier on purpose and need nothing from the chip. The
-3,042 registers of ``core_clk`` include the 110 spare flip-flops. The spread
-at slow is 1.0 ns (0.45 ns in 1.1), because registers behind one or two clock
-gates see the gates' delay. The registers on port paths stay within sign-off's
-bound of the mean (sign-off ``clocks``), so the port budgets hold.
+The table is ``make clock-report`` on the layout of run r20, on the extracted
+parasitics scaled per corner as in sign-off. The register rows count the
+registers only, and the 3,280 registers of ``core_clk`` include the 110 spare
+flip-flops. The eight SRAM clock pins are fed early on purpose, about 1.2 ns
+ahead of the registers at slow (0.73 ns at typical, 0.47 ns at fast), to give
+the SRAM reads time within the 7.692 ns period. They need nothing from the
+chip. The spread of ``core_clk`` at slow is 0.48 ns (1.0 ns in 1.3), because
+the clock tree stage now balances the registers behind clock gates to the same
+mean as the free ones. The registers on port paths stay within sign-off's
+bound of 0.5 ns from the mean, so the port budgets hold. At slow, sign-off's
+``clocks`` check found the 157 port registers of ``core_clk`` within 0.153 ns
+of the mean and the 87 of ``ctrl_clk`` within 0.103 ns.
 
-.. list-table:: Clock arrival at the registers, release 1.3 (ns)
+.. list-table:: Clock arrival, run r20 (release 1.4 candidate, ``make clock-report``, ns)
    :header-rows: 1
 
    * - Corner
      - Clock
-     - Registers
+     - Sinks
+     - Count
      - Min
      - Mean
      - Max
    * - slow
      - ``core_clk``
-     - 3,042
-     - 2.064
-     - 2.581
-     - 3.069
+     - registers
+     - 3,280
+     - 2.390
+     - 2.598
+     - 2.868
+   * - slow
+     - ``core_clk``
+     - SRAM clock pins
+     - 8
+     - 1.240
+     - 1.401
+     - 1.501
    * - slow
      - ``ctrl_clk``
+     - registers
      - 142
-     - 2.543
-     - 2.624
-     - 2.642
+     - 2.479
+     - 2.583
+     - 2.603
    * - typical
      - ``core_clk``
-     - 3,042
-     - 1.273
-     - 1.589
-     - 1.877
+     - registers
+     - 3,280
+     - 1.473
+     - 1.600
+     - 1.742
+   * - typical
+     - ``core_clk``
+     - SRAM clock pins
+     - 8
+     - 0.782
+     - 0.866
+     - 0.916
    * - typical
      - ``ctrl_clk``
+     - registers
      - 142
-     - 1.571
-     - 1.626
-     - 1.639
+     - 1.535
+     - 1.604
+     - 1.619
    * - fast
      - ``core_clk``
-     - 3,042
-     - 0.827
-     - 1.035
-     - 1.233
+     - registers
+     - 3,280
+     - 0.957
+     - 1.045
+     - 1.133
+   * - fast
+     - ``core_clk``
+     - SRAM clock pins
+     - 8
+     - 0.525
+     - 0.571
+     - 0.591
    * - fast
      - ``ctrl_clk``
+     - registers
      - 142
-     - 1.057
+     - 1.039
+     - 1.079
      - 1.089
-     - 1.099
 
-The mean arrival of ``core_clk`` minus that of ``ctrl_clk`` is -0.043 ns at
-slow, -0.037 ns at typical and -0.055 ns at fast, so the offset at the pins is
-in effect the offset at the registers. The trees hold 9 ``sg13g2_buf_16``, 424
-``sg13g2_buf_8`` and 395 ``sg13g2_buf_4`` on ``core_clk`` and 37
-``sg13g2_buf_8`` and 14 ``sg13g2_buf_4`` on ``ctrl_clk``, with 20 clock gates.
-The layout holds 404 hold buffers: 279 from the clock tree stage, 29 from the
-global route and 96 from the ECO.
+The mean register arrival of ``core_clk`` minus that of ``ctrl_clk`` is
+0.014 ns at slow, -0.004 ns at typical and -0.034 ns at fast, so the offset at
+the pins is in effect the offset at the registers. The trees hold 4
+``sg13g2_buf_16``, 493 ``sg13g2_buf_8``, 423 ``sg13g2_buf_4`` and 41
+``sg13g2_buf_2`` on ``core_clk`` and 38 ``sg13g2_buf_8`` and 13
+``sg13g2_buf_4`` on ``ctrl_clk``, with 20 clock gates (17 and 3). The layout
+holds 440 hold buffers: 282 from the clock tree stage, 39 from the global
+route and 119 from the ECO.
 
 The Liberty models carry the insertion delay of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for the chip's clock
@@ -192,11 +246,11 @@ any order.
      - Receiver that must be reset with it
    * - ``core_rst_n``
      - ``core_clk``
-     - 4 cycles (34.2 ns)
+     - 4 cycles (30.8 ns)
      - result receiver (the serializer's input)
    * - ``ctrl_rst_n``
      - ``ctrl_clk``
-     - 4 cycles (68.4 ns)
+     - 4 cycles (61.5 ns)
      - AXI4-Lite master
 
 The receivers follow the block's resets for these reasons:
@@ -219,55 +273,79 @@ outside the block, counted from the rising edge of the port's clock as it
 arrives at the block's registers. The constraints take that edge at the
 register nearest the clock's mean arrival, so with the clock pins balanced as
 described in Clocks, a budget counts from the backbone's own clock edge. Every
-input was driven by ``sg13g2_buf_4`` and every output loaded with 20 fF.
+input was driven by ``sg13g2_buf_4`` and every output loaded with 20 fF. The
+external delays are those of release 1.3. At 130 MHz the block keeps the
+rest of the period less the uncertainty, which is the last column and is
+derived in the specification (Budgets).
 
-.. list-table:: Functional mode
+.. list-table:: Functional mode at 130 MHz, release 1.4 constraints
    :header-rows: 1
 
    * - Ports
      - Clock
      - Direction
      - Budget outside (ns)
+     - Left inside (ns)
    * - ``px_valid``, ``px_sol``, ``px_xoff``, ``px_data``
      - ``core_clk``
      - in
      - 3.4
+     - 4.04
    * - ``res_tready``
      - ``core_clk``
      - in
      - 3.8
+     - 3.64
    * - ``res_tvalid``, ``res_tlast``, ``res_tdata``
      - ``core_clk``
      - out
      - 3.8
+     - 3.64
    * - ``axil_*`` inputs
      - ``ctrl_clk``
      - in
      - 8.5
+     - 6.38
    * - ``axil_*`` outputs
      - ``ctrl_clk``
      - out
      - 8.5
+     - 6.38
    * - ``core_rst_n``
      - ``core_clk``
      - in
-     - 4.274 (half period)
+     - 3.846 (half period)
+     - 3.60
    * - ``ctrl_rst_n``
      - ``ctrl_clk``
      - in
-     - 8.547 (half period)
+     - 7.692 (half period)
+     - 7.19
    * - ``scan_en``, ``scan_mode``, ``scan_in[6:0]``
      - ``core_clk``
      - in
-     - 4.274
+     - 3.846
+     - 3.60
    * - ``scan_out[6:0]``
      - ``core_clk``
      - out
-     - 4.274
+     - 3.846
+     - 3.60
    * - ``scan_in[7]``, ``scan_out[7]``
      - ``ctrl_clk``
      - in, out
-     - 8.547
+     - 7.692
+     - 7.19
+
+Sign-off of run r20 met every port at every corner. Its slack items name the
+worst output path of each corner and the worst path overall, but give no
+separate item for inputs. At slow the worst output setup slack is 1.236 ns
+(``scan_out[6]``) and the worst output hold slack 0.354 ns
+(``res_tdata[11]``). The output hold slack falls to 0.215 ns at typical and
+0.144 ns at fast, on the same port. The worst setup path of the block starts
+at an input only at typical and fast (``res_tready``, 1.766 and 2.480 ns). At
+slow it lies inside the block (0.250 ns). Slacks of the pixel and AXI4-Lite
+inputs on their own are not in the sign-off report, and we give none here.
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode. The
 functional constraints hold them there by case analysis and still give the
@@ -284,7 +362,7 @@ north to south over the whole height of the die, with VDD and VSS alternating
 The block uses nothing on TopMetal2, so the chip's grid is free to run across
 it.
 
-.. list-table:: TopMetal1 supply straps, abstract LEF of release 1.1 (x of the strap centre)
+.. list-table:: TopMetal1 supply straps, abstract LEF of run r20, unchanged since release 1.1 (x of the strap centre)
    :header-rows: 1
 
    * - Net
@@ -311,38 +389,59 @@ That gives 7 VDD rows and 6 VSS rows, or 168 VDD and 150 VSS feed points, and
 sign-off's IR check feeds the block at exactly these points. A finer grid can
 only help. A coarser one must be checked again, because the drop grows with
 the pitch, as the table shows. Each row is sign-off's ``ir`` check alone on the
-1.3 release build (commit ada0e95, GDS ``27593929...``), run by ``make
-ir-feeds`` with that feed. The 600 um grid puts VDD at 150 um and VSS at 450 um
-above the south edge (48 and 50 feed points).
+build of run r20 (GDS ``310bdd68...``), run by ``make ir-feeds`` with that
+feed and the power of the sign-off workload. The 600 um grid puts VDD at
+150 um and VSS at 450 um above the south edge (48 and 50 feed points).
 
-.. list-table:: Static IR drop with different feeds, release 1.3 (``make ir-feeds``; 1.1 in brackets)
+.. list-table:: Static IR drop with different feeds, run r20 (``make ir-feeds``, sign-off workload; release 1.3 in brackets)
    :header-rows: 1
 
    * - Feed
      - VDD
      - VSS
    * - TopMetal2 crossings, each net every 200 um
-     - 0.033% (0.393 mV) [0.069%]
-     - 0.033% (0.401 mV) [0.065%]
+     - 0.043% (0.511 mV) [0.033%]
+     - 0.046% (0.554 mV) [0.033%]
    * - every strap fed along its whole length
-     - 0.031% (0.373 mV) [0.066%]
-     - 0.033% (0.390 mV) [0.065%]
+     - 0.039% (0.469 mV) [0.031%]
+     - 0.043% (0.510 mV) [0.033%]
    * - TopMetal2 crossings, each net every 600 um
-     - 0.055% (0.663 mV) [0.086%]
-     - 0.045% (0.538 mV) [0.113%]
+     - 0.062% (0.748 mV) [0.055%]
+     - 0.071% (0.849 mV) [0.045%]
 
-The drop halved from 1.1 because the block draws less (22.2 mW against about
-36 mW on the sign-off workload). The worst points are a clock buffer and a
-delay buffer of ``core_clk`` and, with the 600 um feed, the basis 0 SRAM.
+The drop grew from 1.3 because the block draws more at 130 MHz (25.6 mW
+against 22.2 mW on the sign-off workload). The worst points are delay buffers
+of ``core_clk`` and, for VDD with the 600 um feed, the basis 0 SRAM.
 
 The static IR budget is 3% per rail (36 mV at 1.2 V). The block's part, from
-its TopMetal1 straps down to the cells with the 200 um feed above, is the
-first row, which the release sign-off run gives as well. What is left of the
-3% is the chip's share for its grid down to the block's straps. Sign-off gives
-the block's power as 22.2 mW in the release run, from the sustained
-workload. While the line stream runs the block draws 52.3 mW (Release 1.3),
-and scaled in proportion the drop would be about 0.08% at the 200 um feed
-(estimated, not run).
+its TopMetal1 straps down to the cells with the 200 um feed above, is given
+for two loads. Sign-off's ``ir`` check takes the power of the whole workload
+run (25.6 mW), which is the first row of the table. While the line stream runs
+the block draws 59.7 mW (Release 1.4), and the ``ir`` check of the operating
+run, at the same 200 um feed, gives the larger drop. The chip must allow for
+the operating figure, and what is left of the 3% is its share for its grid
+down to the block's straps.
+
+.. list-table:: Static IR drop at the 200 um feed, run r20
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - VDD
+     - VSS
+   * - sign-off workload (``signoff run signoff/ttp.toml --record``)
+     - 25.58
+     - 0.043% (0.511 mV)
+     - 0.046% (0.554 mV)
+   * - line stream (``signoff run signoff/ttp_operating.toml --only power,ir``)
+     - 59.71
+     - 0.055% (0.661 mV)
+     - 0.062% (0.740 mV)
+
+In both the worst point is a delay buffer of ``core_clk``
+(``delaybuf_17_core_clk`` for VDD, ``delaybuf_46_core_clk`` or
+``delaybuf_47_core_clk`` for VSS). The other two feeds were run with the
+workload's power only.
 
 
 Placement and keep-outs
@@ -357,9 +456,11 @@ and on Metal3 the obstruction also leaves 0.775 um around each signal pin for
 a via. On TopMetal1 the 49 supply straps stand in 1.64 um gaps of the
 obstruction. The 9.6 um strips at the west and east ends of the die are not
 obstructed and hold no metal. Only the wells at the row ends reach 0.24 um into
-them. These figures come from the abstract LEF of release 1.1, its check
-against ``final.gds`` (see Hand-off views) and the GDS itself. The chip-level trial of run r08 placed
-the block 50.4 um above a row of chip pins. With its south edge inside a
+them. These figures come from the abstract LEF of run r20 and its check
+against ``final.gds`` (see Hand-off views), which found every shape from
+Metal1 to TopMetal1 under an obstruction or a pin. The reach of the wells was
+measured on the GDS of release 1.1, and the rows have not moved since. The
+chip-level trial of run r08 placed the block 50.4 um above a row of chip pins. With its south edge inside a
 global-routing cell (40.32 um, against the router's 7.2 um cells) the global
 route overflowed at the pin corridors, so the block's edge should lie on a
 cell boundary of the chip's global router.
@@ -369,12 +470,12 @@ Pin order
 =========
 
 The 194 signal pins lie on Metal2 along the south edge at a 9.12 um pitch,
-from x = 14.40 to 1774.56 um (abstract LEF of release 1.1, with every pin
-shape and strap as in release 1.0.1). Each pin is 0.2 um wide and reaches 1 um into
+from x = 14.40 to 1774.56 um (abstract LEF of run r20, with every pin shape
+and strap as in release 1.0.1). Each pin is 0.2 um wide and reaches 1 um into
 the block. No pins are on the north, west or east edges. From west to east
 the groups are:
 
-.. list-table::
+.. list-table:: Signal pin groups, abstract LEF of run r20
    :header-rows: 1
 
    * - Group
@@ -432,14 +533,16 @@ line n+1 must therefore have its write response before line n+1's ``px_sol``.
 Scan and memory test
 ====================
 
-Scan was inserted by the flow into eight chains, which hold all 3,075 flops
-of the 1.1 design. Release 1.2 adds the ``STATUS.BASIS_REFUSED`` register,
-a spare flip-flop, to chain 7, which is then 142 flops long. The other 109
-spare flip-flops are on no chain.
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and no chain mixes the two
-clocks.
+Scan was inserted by the flow into eight chains, which hold all 3,312 flops
+of the 1.4 design, ``STATUS.BASIS_REFUSED`` among them on chain 7. The 110
+spare flip-flops are on no chain. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and no chain mixes the two clocks. The table is ``make
+scan-shift`` on the routed database of run r20, which traced every chain and
+shifted a pattern through each without a lost bit (SCAN PASS). The chain file
+of the flow (``scan_chains.txt``) and the floorplan check give the same
+lengths.
 
-.. list-table:: Scan chains, release 1.1 (``make scan-shift``)
+.. list-table:: Scan chains, run r20 (``make scan-shift``)
    :header-rows: 1
 
    * - Chains
@@ -447,13 +550,13 @@ clocks.
      - Flops per chain
    * - 0 to 5
      - ``core_clk``
-     - 420
+     - 453
    * - 6
      - ``core_clk``
-     - 414
+     - 452
    * - 7
      - ``ctrl_clk``
-     - 141 (142 on 1.2)
+     - 142
 
 For shifting, ``scan_en`` and ``scan_mode`` are both 1, and the tester drives
 both clock pins at 25 MHz (40 ns) in phase. ``scan_en`` selects the scan input
@@ -520,7 +623,8 @@ spare flip-flop or the clock gate is taken into use. From release 1.3 the
 spare flip-flops hang on existing ``core_clk`` leaves, mostly behind the
 design's clock gates, and are held in reset, so they draw little clock power.
 The spare clock gate is tied off whole. No spare is on a scan chain, and the
-views carry them as ordinary cells. None is in use in release 1.3.
+views carry them as ordinary cells. None is in use in release 1.4 (``make
+spare-check`` on run r20: 1,155 spares in 55 clusters, all on their plan).
 
 
 Hand-off views
@@ -593,12 +697,13 @@ The abstract starts from OpenROAD's ``write_abstract_lef``, which covers each
 layer from Metal1 to TopMetal1 with one rectangle. ``scripts/abstract_lef.py``
 then reads ``final.gds`` and gives each signal pin the metal of its own net
 that touches it on the pin's layer, that is the Metal2 wire from the pin up to
-its first via (9.4 um or less for half of the pins, and at most 32.5 um, at
-``ctrl_clk``). Every obstruction keeps the layer's
-extent but stays the layer's minimum spacing away from each pin and strap
-(0.21 um on Metal2, 1.64 um on TopMetal1). On Metal3 it also leaves room above
-each signal pin for the largest pad of the kit's default vias and its spacing
-(0.775 um around the pin), so a chip router can land a via on the pin. Where
+its first via. In run r20 that wire reaches 9.4 um or less into the block for
+104 of the 194 signal pins, and at most 28.7 um, at ``core_clk``. Every
+obstruction keeps the layer's extent but stays the layer's minimum spacing
+away from each pin and strap (0.21 um on Metal2, 1.64 um on TopMetal1). On
+Metal3 it also leaves room above each signal pin for the largest pad of the
+kit's default vias and its spacing (0.775 um around the pin), so a chip router
+can land a via on the pin. Where
 the spacing corridor reaches past another net's metal at a corner, that metal
 is obstructed again. Nothing is drawn on TopMetal2. ``core_clk`` and
 ``ctrl_clk`` are ``USE CLOCK``.
@@ -633,12 +738,13 @@ fast corners with their SPEF files, as the flow's own sessions do. Each port
 budget refers by name (``-reference_pin``) to the clock pin of one register
 per clock, chosen once for both corners, so any STA tool can read the files
 together with ``ttp.v`` and the SPEF. Sign-off picks the register for each
-corner, which is why the input ports' hold at fast reads 3.5 ps better with
-the SDC view than in sign-off (see How the views are checked).
+corner, which is why the input ports' hold at fast can read a few ps better
+with the SDC view than in sign-off (3.5 ps on the views of release 1.1).
 
-The functional netlist ``ttp.v`` leaves out the 318,574 fill cells, the only
-CLASS CORE SPACER cells placed, and keeps the 183 antenna diodes, which are
-connected. The supply netlist ``ttp_pg.v`` keeps every placed instance.
+The functional netlist ``ttp.v`` leaves out the 318,942 fill and decap cells
+of run r20 and keeps its 203 antenna diodes, which are connected, so it holds
+49,287 instances. The supply netlist ``ttp_pg.v`` keeps every placed instance
+(368,229).
 
 Using the timing models
 -----------------------
@@ -652,10 +758,12 @@ clock arrival at the pin, so a chip timed to the pin alone sees the hold
 requirement of the model figures below in full.
 
 These are the model's figures for a rising input or output against the rising
-clock edge, with 20 fF on the outputs, from ``make views-check`` on the 1.1
-build (the ``model_CORNER.log`` files of its work folder).
+clock edge, with 20 fF on the outputs, from the views check of run r20 (the
+``model_CORNER.log`` files of its work folder), and the clock tree arcs of
+the clock pins (rising) as written in ``ttp_slow.lib``, ``ttp_typ.lib`` and
+``ttp_fast.lib``.
 
-.. list-table:: Model figures, release 1.1 (ns)
+.. list-table:: Model figures, run r20 (release 1.4 candidate, ns)
    :header-rows: 1
 
    * - Figure
@@ -663,36 +771,56 @@ build (the ``model_CORNER.log`` files of its work folder).
      - Typical
      - Fast
    * - ``px_data[0]`` setup
-     - -1.076
-     - -0.701
-     - -0.488
+     - -1.631
+     - -1.014
+     - -0.662
    * - ``px_data[0]`` hold
-     - 1.154
-     - 0.745
-     - 0.515
+     - 1.707
+     - 1.057
+     - 0.691
+   * - ``res_tvalid`` clock to output
+     - 3.166
+     - 1.963
+     - 1.297
    * - ``res_tdata[0]`` clock to output
-     - 2.781
-     - 1.751
-     - 1.185
+     - 2.940
+     - 1.833
+     - 1.224
    * - ``axil_awaddr[2]`` setup
-     - -1.388
-     - -0.887
-     - -0.619
+     - -1.128
+     - -0.762
+     - -0.567
    * - ``axil_awaddr[2]`` hold
-     - 1.484
-     - 0.940
-     - 0.652
+     - 1.214
+     - 0.813
+     - 0.598
    * - ``axil_rdata[0]`` clock to output
-     - 2.983
-     - 1.846
-     - 1.235
+     - 3.173
+     - 1.966
+     - 1.311
+   * - ``core_clk`` clock tree path, min
+     - 1.126
+     - 0.717
+     - 0.489
+   * - ``core_clk`` clock tree path, max
+     - 2.752
+     - 1.677
+     - 1.096
+   * - ``ctrl_clk`` clock tree path, min
+     - 2.439
+     - 1.512
+     - 1.025
+   * - ``ctrl_clk`` clock tree path, max
+     - 2.563
+     - 1.596
+     - 1.076
 
 The setup figures are negative and the hold figures large because they are
 measured against the edge at the clock pin, which the block's registers see
-one clock tree later. Over all 103 inputs that have arcs, the largest hold
-requirement is 1.531 ns at slow and 0.681 ns at fast, both at ``axil_wvalid``,
-and 0.967 ns at typical, at ``axil_araddr[3]``. The largest setup requirement
-is at ``px_valid``: 1.067, 0.576 and 0.288 ns.
+one clock tree later. Over all 103 inputs that have arcs, taking the larger of
+the rising and falling input, the largest hold requirement is 1.852 ns at
+slow, 1.161 ns at typical and 0.804 ns at fast, each at ``axil_wdata[15]``.
+The largest setup requirement is at ``px_valid``: 0.427, 0.187 and 0.058 ns.
 
 How the views are checked
 -------------------------
@@ -732,22 +860,26 @@ timing ``ttp.v`` in ``sta`` with each corner's cells, SPEF and ``ttp_func.sdc``.
 The worst setup slack at slow and the worst hold slack at fast must lie within
 5 ps of sign-off's, as recorded in ``runs/signoff.csv``.
 
-On the 1.1 build, all 158 checks passed. The models agreed with the block's
-own timing within 0.9 ps on all 174 figures, the largest difference being a
-clock-to-output figure at the slow corner (``res_tdata[0]``). The written SDC
-files gave the same slack as the committed ones on the 160 worst endpoints of
-each of the three modes (setup and hold, slow and fast). The SPEF gave a setup
-slack of 0.67285 ns at slow and a hold slack of 0.08030 ns at fast, both
-sign-off's to the ps. The worst hold path is now inside the block, so the
+In run r20, 157 of the 158 checks passed. The one failure was the SPEF's
+setup slack at slow, 0.24965 ns, against the 0.309068 ns of release 1.3's
+record, which ``runs/signoff.csv`` still held when ``make signoff`` ran.
+Against the record of run r20 (0.249647 ns) the same check passes with no
+difference, as the clean run of sign-off's planted-fault check shows, and the
+hold slack at fast, 0.07617 ns, lies within 0.1 ps of sign-off's 0.076151 ns.
+The models agreed with the block's own timing within 0.5 ps on all 174
+figures, the largest difference being the clock to output of
+``res_tdata[0]`` at fast. The written SDC files gave the same slack as the
+committed ones on the 160 worst endpoints of each of the three modes (setup
+and hold, slow and fast). The worst hold path is inside the block, so the
 reference register of the input budgets (see How the views are made) does not
-show in it. The LEF's 196 pins hold the DEF's 341 rectangles and 816
+show in it. The LEF's 196 pins hold the DEF's 341 rectangles and 1,035
 rectangles of the pins' own metal, and the GDS has a pin shape (datatype 2)
-and a label (datatype 25) on each DEF pin. Of the 48,699 instances of
-``ttp.v``, 1,166 drivers have no parasitics, and none of them has a load. They
-are the 770 open outputs of the spare cells, the dummy loads of the clock
-trees, the buffers on unused SRAM outputs and the four unused address bits.
-Of the 111 inputs, 107 have an antenna diode on their net, and the other four
-are the unused address bits, which reach no gate.
+and a label (datatype 25) on each DEF pin. Of the 49,287 instances of
+``ttp.v``, no driver with a load lacks parasitics, and 866 drivers have no
+wire and no load. They are the 825 open outputs of the spare cells, 16 unused
+SRAM outputs, the four unused address bits, 17 buffers of the clock trees and
+4 wire buffers. Of the 111 inputs, 107 have an antenna diode on their net, and
+the other four are the unused address bits, which reach no gate.
 
 ``make chip-trial`` builds a chip of 1951.2 x 1428.84 um around the block from
 the LEF, the Liberty models, the netlist, the SPEF and the SDC views alone. A
@@ -757,14 +889,19 @@ section drops onto every strap of its own net. OpenROAD's global and detailed
 routers route it, and ``sta`` times it on the block's models at slow and fast
 in all three modes. Because the SDC views refer their budgets to registers inside
 the block, the trial moves each reference to the block's clock pin with that
-register's latency, measured on ``ttp.v`` and the SPEF. On the 1.1 views it
-passed with no router violation, no open net, no wire within spacing of an
-obstruction, 168 VDD and 150 VSS feeds with no strap unfed, and a worst slack
-of 1.464 ns setup at slow and 0.132 ns hold at fast in the functional mode
-(run r10; 1.492 and 0.120 ns on the 1.0.1 views, run r08). On the release
-1.0 LEF its router reported no violation either, because it ends each wire on
-an obstruction that covers the pin, and the trial failed on its own spacing
-check of the wires against the obstructions.
+register's latency, measured on ``ttp.v`` and the SPEF. Path exceptions that
+lie wholly inside the block, such as the update array's two-cycle rounding
+path of release 1.4, are dropped, because the timing model already holds
+them. On the views of run r20 it passed with no router violation, no open
+net, no wire within spacing of an obstruction, 168 VDD and 150 VSS feeds with
+no strap unfed, and a worst slack of 0.742 ns setup at slow and 0.144 ns hold
+at fast in the functional mode (1.464 and 0.132 ns on the 1.1 views, run
+r10). In ``make signoff`` on that build the trial did not run, and the first
+trial after it stopped at the translation of that multicycle path, before
+commit 551e4d6. On the release 1.0 LEF its router reported no violation
+either, because it ends each wire on an obstruction that covers the pin, and
+the trial failed on its own spacing check of the wires against the
+obstructions.
 
 The check does not compare ``ttp_pg.v`` with the GDS, which is left to
 sign-off LVS, and it does not check the models' slew and capacitance limits.
@@ -775,8 +912,8 @@ Limitations
 -----------
 
 * The models show a large hold requirement at the input pins (up to
-  1.531 ns at slow, 0.967 ns at typical and 0.681 ns at fast), because the
-  clock trees are deep. A chip that balances
+  1.852 ns at slow, 1.161 ns at typical and 0.804 ns at fast in run r20),
+  because the clock trees are deep. A chip that balances
   only to the block's clock pins will see hold violations there.
 * The models contain no derates. The integrator applies their own OCV. At
   chip level the model's arcs read up to 0.2 ns better at the inputs than the
