@@ -67,7 +67,7 @@ Sign-off on the candidate (``signoff run signoff/ttp.toml``, 1,579 s)::
 
 By group: clock 5.043, sequential 6.453, combinational 3.307, SRAMs 10.782 mW.
 Static IR drop 0.046% (0.554 mV) on VSS and 0.043% on VDD at the 200 um feed.
-All 15 planted faults were caught, ``late_pass_rate`` by the workload run's
+The operating window (``signoff/ttp_operating.toml``, ``--only power,ir``) gave 59.714 mW (1.3: 52.342 mW) and 0.062% of IR drop, and ``make ir-feeds`` 0.043 to 0.071% over the three feeds. All 15 planted faults were caught, ``late_pass_rate`` by the workload run's
 assertion.
 
 Power attempts

@@ -27,6 +27,7 @@ What 1.4 changed, each from a report that called for it (runs r17, r19, r20):
 | Hold, every corner and mode | slack >= 0 | +0.076 ns (fast) | sign-off `slack` |
 | Control clock | 65 MHz (15.384 ns) | met | sign-off `slack` |
 | Power on the sign-off workload | at most 25.0 mW (release goal) | **25.585 mW, missed** (1.3: 22.25 at 117 MHz) | sign-off `power`, `goals`; `signoff/pending` |
+| Operating power, line stream only | reported against 1.3's 52.34 mW | 59.71 mW at 130 MHz (1.3: 52.34 at 117 MHz) | sign-off `power` on `signoff/ttp_operating.toml`, run r20 |
 | `core_clk` spread at the registers, slow | at most 0.5 ns (release target) | 0.477 ns (1.3: 1.005), 440 hold buffers (1.3: 404) | `make clock-report` |
 | Scan shift and capture | 25 MHz | met in both; 8 chains shift clean in simulation | sign-off `slack`, `make scan-shift` |
 | Spare cells | about 2% of the placed cells, clustered by plan | 1,155 in 55 clusters, none used, every spare on its plan | `make spare-check` |
@@ -94,12 +95,12 @@ The project needs, on the machine:
 
 `signoff/pending` holds one row, the power goal (`ttp:goals:power_mw`). What else was left out, found weak or not run:
 
-- Power: 25.585 mW on the 130 MHz workload against at most 25.0 mW. Release 1.3's 22.25 mW scaled to 130 MHz is 24.72 mW, and 1.4 adds about 230 flip-flops (the update array's residual copies and fifth basis stage, the kept lane copies, the rounding half) and clock-tree cells for the branch balance, against less logic. Three attempts on the tree builder's delay-buffer chains (1.09 mW in run r19) missed: downsizing them at the tree stage unsettled the branch balance, and downsizing them at the ECO saved 0.21 mW but lost 0.17 ns of setup (run r20). The operating power (line stream window) of 1.4 was not compared with 1.3's 52.34 mW in this README; the integration notes give what was run.
+- Power: 25.585 mW on the 130 MHz workload against at most 25.0 mW. Release 1.3's 22.25 mW scaled to 130 MHz is 24.72 mW, and 1.4 adds about 230 flip-flops (the update array's residual copies and fifth basis stage, the kept lane copies, the rounding half) and clock-tree cells for the branch balance, against less logic. Three attempts on the tree builder's delay-buffer chains (1.09 mW in run r19) missed: downsizing them at the tree stage unsettled the branch balance, and downsizing them at the ECO saved 0.21 mW but lost 0.17 ns of setup (run r20). While the line stream runs the block draws 59.71 mW (1.3: 52.34 mW at 117 MHz), and its IR drop at that power is 0.062% (integration notes).
 - `--release` was not run on 1.4, since the open goal fails it, and no second clean build of the final commit was made. The candidate's build is a clean clone of c3ca36c moved to the later commits, which add views, the sign-off record and the chip SDC fix but change no flow input.
 - The kit's extra DRC rules were not run on the 1.4 layout. They took 12,700 s on one core for 1.3 (run r16), more than the time left for this release. The density rules were not checked, and the block carries no metal fill.
 - The update array's rounding path from the `RATE` copies is a two-cycle path in the functional SDC. Its proof is the RTL assertion and the pass timing written in the specification (Pipeline), not a formal proof; sign-off says it does not prove it.
 - The clock spread met 0.5 ns only after an ECO step: the tree stage's pads on wide leaves gave 198 ps of clock slew at typical, and the ECO upsizes them. The tree stage itself still picks a buf_2 pad by delay alone.
-- 440 hold buffers (1.3: 404); the tighter spread did not reduce them.
+- 440 hold buffers (1.3: 404); the tighter spread did not reduce them. The views check counts 17 clock-tree buffers with no load, which were not looked into.
 - Three mutants survive the testbench and change no output: an SRAM memory enable stuck at 1 while idle, the tie-low of `INFO.REVISION` bit 2 stuck at 0, and `refused` stuck at 1 in the enable of the `LINES_DROPPED` clock gate. The locked testbench cannot be given more tests.
 - The scan shift run gives the scan flops a model with a nonblocking update; shift hold is judged by sign-off's shift mode.
 - The placed-layout picture is 1.3's; no picture of the 1.4 layout was drawn.
