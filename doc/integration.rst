@@ -14,9 +14,10 @@ them.
 The corners named below are slow (1.08 V, 125 C, maximum RC), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Timing includes 5% OCV.
 
-The figures of these notes come from run r20, the release 1.4 candidate: a
-clean clone of commit c3ca36c with the views of commit 75c9553, whose GDS has
-the sha256 ``310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a``.
+The figures of these notes come from run r20, the release 1.4 candidate. It
+is a clean clone of commit c3ca36c with the views of commit 75c9553, whose
+GDS has the sha256
+``310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a``.
 A table that gives another release names it. On that build ``make signoff``
 wrote the views and stopped at their check, because ``runs/signoff.csv``
 still held release 1.3's record (see How the views are checked). The own
@@ -393,7 +394,7 @@ build of run r20 (GDS ``310bdd68...``), run by ``make ir-feeds`` with that
 feed and the power of the sign-off workload. The 600 um grid puts VDD at
 150 um and VSS at 450 um above the south edge (48 and 50 feed points).
 
-.. list-table:: Static IR drop with different feeds, run r20 (``make ir-feeds``, sign-off workload; release 1.3 in brackets)
+.. list-table:: Static IR drop with different feeds, run r20 (``make ir-feeds``, sign-off workload, release 1.3 in brackets)
    :header-rows: 1
 
    * - Feed
@@ -623,8 +624,9 @@ spare flip-flop or the clock gate is taken into use. From release 1.3 the
 spare flip-flops hang on existing ``core_clk`` leaves, mostly behind the
 design's clock gates, and are held in reset, so they draw little clock power.
 The spare clock gate is tied off whole. No spare is on a scan chain, and the
-views carry them as ordinary cells. None is in use in release 1.4 (``make
-spare-check`` on run r20: 1,155 spares in 55 clusters, all on their plan).
+views carry them as ordinary cells. None is in use in release 1.4, and
+``make spare-check`` on run r20 found all 1,155 spares of the 55 clusters on
+their plan.
 
 
 Hand-off views
