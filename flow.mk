@@ -27,7 +27,7 @@ $(FLOW_OUT):
 # flow_stamp(stamp, inputs): rewrite the stamp only when the inputs' content changed
 define flow_stamp
 $(FLOW_OUT)/$(1).stamp: $(2) flow-always | $(FLOW_OUT)
-	@{ sha256sum $(2); echo "$(FLOW_SDC) $(FLOW_THREADS) $(FLOW_FLOORPLAN)"; } | sed 's| .*/| |' | sha256sum > $$@.new
+	@{ sha256sum $(2); echo "$(notdir $(FLOW_SDC)) $(FLOW_THREADS) $(FLOW_FLOORPLAN)"; } | sed 's| .*/| |' | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stage $(1): inputs changed"; fi
 endef
 
