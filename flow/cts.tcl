@@ -186,7 +186,7 @@ proc clock_output {inst} {
   if {$master eq "sg13g2_slgcp_1"} {
     return [$inst findITerm GCLK]
   }
-  if {[regexp {^sg13g2_(buf|inv)} $master]} {
+  if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
     return [$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]]
   }
   return "NULL"
@@ -305,7 +305,9 @@ proc pick_feed {inst domain outputs wanted correction} {
   set best ""
   foreach candidate $outputs {
     lassign $candidate output output_domain
-    if {$output_domain ne $domain || [$output getNet] eq [$input getNet] || [[$output getInst] getName] in $below} {
+    # The delay cells of the chains below drive one buffer each, and are no feed.
+    if {$output_domain ne $domain || [$output getNet] eq [$input getNet] || [[$output getInst] getName] in $below
+        || [string match clock_delay_* [[$output getInst] getName]]} {
       continue
     }
     set loads [llength [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
@@ -590,6 +592,233 @@ lassign [walk_core_tree] outputs gates leaves
 set target [median_of [register_times [concat {*}[dict values $leaves]]]]
 puts [format "cts: core_clk registers' median at slow after the taps %.3f ns" $target]
 balance_core_clk $target taps
+
+# Clock buffers that drive nothing
+# The branch balance feeds gates and leaves from other points of the tree, which left
+# whole upper branches of the register tree without a load: 35 buffers, 33 of them
+# buf_8, whose inputs still switched with the clock (run r21, on the routed layout of
+# run r20). Each goes, and again for its driver if that is left without a load.
+# Buffers reached from a clock port through buffers and gates
+proc clock_tree_buffers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue [lmap port {core_clk ctrl_clk} {[$block findBTerm $port] getNet}]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [clock_output $inst]
+      if {$output eq "NULL" || [dict exists $found [$inst getName]] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] 1
+      }
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+proc clock_buffer {inst} {
+  global tree_buffers
+  return [dict exists $tree_buffers [$inst getName]]
+}
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+proc remove_unloaded_clock_buffers {stage} {
+  global tree_buffers
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set tree_buffers [clock_tree_buffers]
+    set dead {}
+    foreach inst [$block getInsts] {
+      if {![clock_buffer $inst]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output eq "NULL" || ([llength [input_loads $output]] == 0 && [llength [$output getBTerms]] == 0)} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} {
+      break
+    }
+    foreach inst $dead {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+    }
+  }
+  set tree_buffers [clock_tree_buffers]
+  puts "cts: $removed clock buffers without a load removed ($stage)"
+  estimate_parasitics -placement
+  update_arrivals
+}
+remove_unloaded_clock_buffers tree
+
+# Delay chains as delay cells
+# The tree builder delays the free-running branches with chains of buf_8, each of
+# which drives only the next: 70 of them took 1.14 mW on the workload (run r20), where
+# a delay cell gives four to six times a buf_8's delay for a fifth of its power. In
+# each chain the first buffer stays, since it drives the wire along the chain's path,
+# and so does the last, which drives the branch. The buffers between them give way to
+# delay cells beside the last one, added one at a time, the longest that does not
+# overshoot, until the last buffer's output arrives within 0.03 ns of where it did at
+# slow. The arrivals at every branch therefore stay as balanced above.
+proc any_arrival {pin corner} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  dict for {clock corners} $arrivals {
+    if {[dict exists $corners $corner]} {
+      return [sta::time_sta_ui [dict get $corners $corner]]
+    }
+  }
+  error "cts: no clock arrives at $pin"
+}
+set next {}
+set linked {}
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]] || ![clock_buffer $inst]} {
+    continue
+  }
+  set loads [input_loads [[$inst findITerm X] getNet]]
+  if {[llength $loads] == 1 && [string match delaybuf_* [[[lindex $loads 0] getInst] getName]] && [clock_buffer [[lindex $loads 0] getInst]]} {
+    dict set next [$inst getName] [[lindex $loads 0] getInst]
+    dict set linked [[[lindex $loads 0] getInst] getName] 1
+  }
+}
+set chains {}
+dict for {name successor} $next {
+  if {[dict exists $linked $name]} {
+    continue
+  }
+  set between {}
+  set last $successor
+  while {[dict exists $next [$last getName]]} {
+    lappend between $last
+    set last [dict get $next [$last getName]]
+  }
+  if {[llength $between]} {
+    lappend chains [list [$block findInst $name] $between $last]
+  }
+}
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+# Arrivals wanted at each chain's end, all read before any chain changes. Chains go
+# from the earliest end on, so that a chain below another makes up the other's miss.
+set ordered {}
+foreach chain $chains {
+  set end [[lindex $chain 2] getName]/X
+  lappend ordered [list [any_arrival $end slow] [any_arrival $end fast] {*}$chain]
+}
+proc remove_inserted {inst net} {
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+set delay_index 0
+set replaced 0
+set added 0
+foreach entry [lsort -real -index 0 $ordered] {
+  lassign $entry wanted_slow wanted_fast first between last
+  set end [$last getName]/X
+  lassign [$last getLocation] last_x last_y
+  set location [list [ord::dbu_to_microns $last_x] [ord::dbu_to_microns $last_y]]
+  set input [[$first findITerm X] getNet]
+  foreach inst $between {
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr replaced
+  }
+  estimate_parasitics -placement
+  update_arrivals
+  # Each step tries every delay cell in front of the last buffer and keeps the one that
+  # lands nearest the wanted arrival, preferring any that stays within 0.03 ns of it
+  # over one that overshoots; it stops when none comes nearer than the chain already is.
+  set cells {}
+  while 1 {
+    set now [any_arrival $end slow]
+    set miss [expr {abs($now - $wanted_slow)}]
+    if {$now >= $wanted_slow - 0.03} {
+      break
+    }
+    set net [[$last findITerm A] getNet]
+    insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins [$last getName]/A] \
+      -buffer_cell [lindex $delay_cells 0] -location $location \
+      -buffer_name clock_delay_$delay_index -net_name clock_delay_net_$delay_index
+    set new [driver_of [[$last findITerm A] getNet]]
+    [[$last findITerm A] getNet] setSigType CLOCK
+    set best ""
+    foreach cell $delay_cells {
+      $new swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      update_arrivals
+      set error [expr {[any_arrival $end slow] - $wanted_slow}]
+      set score [expr {$error > 0.03 ? 1.0 + $error : abs($error)}]
+      if {$best eq "" || $score < [lindex $best 0]} {
+        set best [list $score $cell [expr {abs($error)}]]
+      }
+    }
+    lassign $best score cell error
+    if {$error >= $miss} {
+      remove_inserted $new $net
+      estimate_parasitics -placement
+      update_arrivals
+      break
+    }
+    $new swapMaster [$db findMaster $cell]
+    estimate_parasitics -placement
+    update_arrivals
+    lappend cells $cell
+    incr delay_index
+    incr added
+  }
+  puts [format "cts: chain %s, %d buffers to %s became %s; %s at slow %.3f for %.3f, at fast %.3f for %.3f ns" \
+    [$first getName] [llength $between] [$last getName] [expr {[llength $cells] ? [join $cells ", "] : "nothing"}] \
+    $end [any_arrival $end slow] $wanted_slow [any_arrival $end fast] $wanted_fast]
+}
+puts "cts: $replaced chain buffers became $added delay cells"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+update_arrivals
+report_clock_arrivals "delay cells"
+
+# The dead buffers' loads and the chains' small misses move some leaves again (0.09
+# ns early at slow in run r21), so the branch balance runs a third time, and the
+# buffers that it leaves without a load go as well.
+lassign [walk_core_tree] outputs gates leaves
+set target [median_of [register_times [concat {*}[dict values $leaves]]]]
+puts [format "cts: core_clk registers' median at slow after the delay cells %.3f ns" $target]
+balance_core_clk $target chains
+remove_unloaded_clock_buffers chains
+global_connect
+detailed_placement
+estimate_parasitics -placement
+update_arrivals
+report_clock_arrivals "chains balanced"
 
 dict for {sram iterms} $sram_clocks {
   foreach iterm $iterms {
