@@ -11,7 +11,8 @@ from pathlib import Path
 
 CLOCK_PORTS = ("core_clk", "ctrl_clk")
 CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
-BUFFER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+# Delay cells stand in the clock trees in place of the tree builder's delay-buffer chains.
+BUFFER = re.compile(r"sg13g2_((buf|inv)_\d+|dlygate4sd\d_\d+)$")
 REGISTER = re.compile(r"sg13g2_(s?df|dl[hl])")
 REGISTER_CLOCKS = ("CLK", "GATE", "GATE_N")
 MACRO = "RM_IHPSG13_"
@@ -27,7 +28,7 @@ GROUP_LIMIT_PCT = 1.0
 SUM_LIMIT_PCT = 0.1
 
 FLOW_CLASSES = [
-    ("clock tree", re.compile(r"clkbuf_|clkload|sram_clock_buffer_|ctrl_clk_delay_|delaybuf_|clock_pad_|clock_split_")),
+    ("clock tree", re.compile(r"clkbuf_|clkload|sram_clock_buffer_|ctrl_clk_delay_|delaybuf_|clock_delay_|clock_pad_|clock_split_")),
     ("spares", re.compile(r"spare_")),
     ("hold buffers", re.compile(r"hold\d")),
     ("port buffers", re.compile(r"(input|output)\d")),
