@@ -33,7 +33,8 @@ CLOCK_PIN = "CLK"
 GATED_CLOCK_PIN = "GCLK"
 # Spare flops hang on leaves of this clock, ungated or behind a clock gate of the design
 SPARE_CLOCK = "core_clk"
-CLOCK_PASSING = re.compile(r"sg13g2_(buf|inv)_\d+$")
+# Delay cells stand in the clock trees in place of the tree builder's delay-buffer chains.
+CLOCK_PASSING = re.compile(r"sg13g2_((buf|inv)_\d+|dlygate4sd\d_\d+)$")
 # Farthest a spare flop may sit from the nearest register of the logic on its clock leaf, um
 CLOCK_REACH_UM = 350.0
 SCAN_PINS = ("SCD", "SCE", "Q")
