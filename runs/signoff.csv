@@ -1,15 +1,15 @@
 name,figure,value
 ttp,bench_line_cycles,520
-ttp,cell_area_um2,659631
+ttp,cell_area_um2,658243
 ttp,core_area_um2,2.44935e+06
 ttp,die_area_um2,2.50303e+06
 ttp,excepted_endpoints,196
 ttp,exceptions,8
-ttp,hold_slack_ns,0.076151
+ttp,hold_slack_ns,0.077635
 ttp,multicycles,3
 ttp,period_ns,7.692
-ttp,power_mw,25.5846
-ttp,setup_slack_ns,0.249647
+ttp,power_mw,24.8947
+ttp,setup_slack_ns,0.121336
 ttp,synth_cells,45164
 ttp,timed_endpoints,21168
-ttp,wire_length_um,2.25329e+06
+ttp,wire_length_um,2.24946e+06
