@@ -666,11 +666,13 @@ The review read the landed release 1.3 and asked what a faster clock needs.
 S1 to S5 below are the findings of this review, not the plan's second reading
 in the first table. S1 is serious for a faster clock, because the spread of
 the gated branches comes straight out of every setup and hold margin. The
-others are lesser. Release 1.4 takes up all five. On the 1.4 release
-candidate (run r20) the spread at slow is 0.477 ns (S1), sign-off's
-``equiv``, ``slack`` (with ``output_setup``), ``ir`` and ``electrical``
-passed (S2, S4, S3), and the integration notes carry tables from that build
-(S5). The hold buffers did not fall (440 against 404).
+others are lesser. Release 1.4 takes up all five. On the 1.4 release build
+(run r21) the spread at slow is 0.451 ns (S1), sign-off's ``equiv``,
+``slack`` (with ``output_setup``), ``ir`` and ``electrical`` passed (S2, S4,
+S3), and the integration notes carry tables from that build (S5). The layout
+holds 376 hold buffers against 1.3's 404; the release candidate of run r20,
+with the same balance but the dead branches and buffer chains still in its
+trees, held 440.
 
 .. list-table::
    :header-rows: 1
@@ -739,11 +741,13 @@ outline and pins of 1.3 (specification, Speed grade). Its plan was reviewed
 in the same way, case by case, and G1 to G5 are the findings. G1 to G3 are
 serious, because each would have failed sign-off or a goal of the release.
 The plan was fixed for every one. The RTL results below are those of commit
-b2d9e48. On the release candidate (run r20) setup at slow is +0.250 ns, the
+b2d9e48. On the release build (run r21) setup at slow is +0.121 ns, the
 ``electrical`` check and ``make clock-report`` passed (G1, G3, G4), and
 ``make throughput`` gave 520 cycles on the RTL and the routed netlist (G5).
-The power goal of G2 was missed: 25.585 mW against 25.0, listed open after
-three attempts.
+The power goal of G2 is met at 24.895 mW: the candidate of run r20 missed it
+at 25.585 mW, and the clock tree stage of run r21 removed the tree buffers
+that the branch balance had left without a load and put delay cells in place
+of the tree builder's buffer chains.
 
 .. list-table::
    :header-rows: 1

@@ -12,40 +12,54 @@ still the core clock divided by two. The function, the register map
 cycles a line and the coefficient latency of 7 cycles are those of release
 1.3. The layout has new base layers.
 
-The release is not signed off. Its candidate, a clean clone of commit c3ca36c
-built with an empty ``build/`` and then moved to the commits that add its
-views, its sign-off record and a chip-level SDC fix, gave SIGNOFF OPEN: every
-check passed but the power goal, which stands in ``signoff/pending``
-(run r20). The GDS has the sha256
-``310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a``.
+The release was built from a clean clone of commit 5d3c0de with an empty
+``build/`` (``make final views``, 8 threads) and took the later commits that
+add its views, its sign-off record and two fixes of the project's own checks,
+none of which is an input of the flow (run r21). The GDS has the sha256
+``b59c3aebb838a55aa42d59ca54f720c955af7707a31804e5c66f6536d008c8b8``.
+On that build ``signoff run signoff/ttp.toml --release`` gave SIGNOFF PASS in
+func, shift and capture at every corner (32 checks passed), and ``make
+signoff`` gave SIGNOFF PASS with every own script passing.
 
 .. list-table:: Main figures (sign-off unless marked)
    :header-rows: 1
 
    * - Figure
      - 1.3
+     - 1.4 candidate (r20)
      - 1.4
    * - clock period
      - 8.547 ns
      - 7.692 ns
+     - 7.692 ns
    * - setup at slow, functional
      - +0.309 ns
      - +0.250 ns
+     - +0.121 ns
    * - hold at fast
      - +0.078 ns
      - +0.076 ns
-   * - power on the workload
+     - +0.078 ns
+   * - power on the workload (goal at most 25.0 mW)
      - 22.25 mW
-     - 25.585 mW (goal 25.0, missed)
+     - 25.585 mW
+     - 24.895 mW
+   * - operating power, line stream
+     - 52.34 mW
+     - 59.71 mW
+     - 59.017 mW
    * - ``core_clk`` at the registers, slow (``make clock-report``)
      - 2.064 to 3.069 ns
      - 2.390 to 2.868 ns
+     - 2.339 to 2.790 ns
    * - hold buffers in the layout
      - 404
      - 440
+     - 376
    * - cell area
      - 650,970 um2
      - 659,631 um2
+     - 658,243 um2
 
 Changed
 -------
@@ -61,20 +75,110 @@ Changed
   address loaded without the pins' px_sol test. The rounding from the
   ``RATE`` copies is a two-cycle path, held by an assertion.
 * Clock trees: gated and free branches balanced to the registers' median
-  twice at the tree stage, the SRAM clocks advanced by 1.2 to 1.5 ns, and wide
-  clock pads upsized in the ECO.
+  three times at the tree stage, the SRAM clocks 1.0 to 1.3 ns ahead of the
+  registers' mean at slow on the routed layout, and wide clock pads upsized
+  in the ECO.
+* Clock power (run r21): the tree stage removes the tree buffers that the
+  branch balance leaves without a load (42), and puts delay cells in place of
+  the buffers inside the tree builder's delay chains (31 ``sg13g2_buf_8`` to
+  15 delay cells of the same delay at slow). The clock group fell from
+  5.043 to 4.339 mW, and the power table and the spare check now follow a
+  clock tree through delay cells.
 * Global route routes the repaired placement again whole, since incremental
   routing around setup repair stopped on GRT-0229.
+* The flow's stage stamps hash the SDC's name instead of its path, so a build
+  folder copied to another checkout reruns only what changed.
 * ``make release-1.3`` rebuilds release 1.3 and found its sha256 (run r18).
   ``make power-compare`` now sets 1.4 against that rebuild.
+
+Power against 1.3
+-----------------
+
+Sign-off's power by group at the typical corner, for 1.3 from its rebuild
+(run r18) and for 1.4 from the candidate (run r20) and the release build
+(run r21), each on its own workload and line-stream window (``make
+power-compare``, ``make operating-compare``).
+
+.. list-table:: Power by group, mW
+   :header-rows: 1
+
+   * - Group
+     - 1.3 workload
+     - r20 workload
+     - 1.4 workload
+     - 1.3 operating
+     - r20 operating
+     - 1.4 operating
+   * - clock trees and gates
+     - 3.895
+     - 5.043
+     - 4.339
+     - 6.993
+     - 8.944
+     - 8.206
+   * - flip-flops
+     - 5.351
+     - 6.453
+     - 6.451
+     - 11.629
+     - 14.135
+     - 14.130
+   * - logic
+     - 3.301
+     - 3.307
+     - 3.322
+     - 7.840
+     - 7.868
+     - 7.914
+   * - SRAMs
+     - 9.700
+     - 10.782
+     - 10.782
+     - 25.880
+     - 28.767
+     - 28.767
+   * - total (leakage included)
+     - 22.247
+     - 25.585
+     - 24.895
+     - 52.342
+     - 59.714
+     - 59.017
+
+At 130 MHz the same cycles take a tenth less time, so 1.3's 22.25 mW would
+be 24.72 mW, and its groups 4.33 mW of clock, 5.95 of flip-flops, 3.67 of
+logic and 10.78 of SRAMs. Against those scaled figures 1.4 adds 0.50 mW of
+flip-flops, nearly all in the update array (870 against 671) and the
+projection (299 against 267), while its clock trees cost the same 4.34 mW,
+and its logic 0.35 mW less. What each measure gave:
+
+.. list-table:: Measures on the workload
+   :header-rows: 1
+
+   * - Measure
+     - Change (mW)
+     - From
+   * - tree buffers left without a load by the branch balance removed (42,
+       nearly all ``sg13g2_buf_8``), and 31 chain buffers
+       (``sg13g2_buf_8``) replaced by 15 delay cells
+     - -0.704 (clock group)
+     - run r21 against r20
+   * - hold multiplexers of the gated registers removed (315 to 88 ``mux2``
+       in the synthesized netlist), and fewer repair buffers (1.045 mW
+       against 1.175 in 1.3)
+     - -0.35 (logic, against 1.3 scaled)
+     - run r21 against r18
+   * - hold buffers (376 against 404 in 1.3)
+     - -0.02
+     - run r21 against r18
 
 Open and known limits
 ---------------------
 
-* Power: 25.585 mW against 25.0 mW, after three attempts on the clock
-  trees' delay-buffer chains (run r20).
-* The kit's extra DRC rules were not run on the 1.4 layout, and
-  ``--release`` was not run.
+* Setup at slow is +0.121 ns, half the candidate's margin: the third branch
+  balance moved some leaves, and the tree stage's repair ended further out.
+* The kit's extra DRC rules had not finished on the 1.4 layouts when these
+  notes were written.
 * The README lists the rest.
 
 Release 1.3

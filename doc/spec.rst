@@ -782,6 +782,16 @@ therefore be paid for by savings that the release names, each with its figure
 from sign-off's power against release 1.3 (``make operating-power`` for the
 line stream).
 
+The saving that pays for them is in the clock trees (run r21). The branch
+balance feeds gates and leaves from other points of the tree, and the buffers
+that fed them were left switching with no load; the clock tree stage now
+removes them (42 on the release build, nearly all ``sg13g2_buf_8``). The tree
+builder delays the free-running branches with chains of ``sg13g2_buf_8``; in
+each chain the buffers between the first and the last give way to delay cells
+of the same delay at slow (31 buffers to 15 cells). Sign-off's clock group
+fell from 5.04 mW (run r20) to 4.34 mW, and the workload's power from 25.585
+to 24.895 mW. The release notes give the tables.
+
 
 Floorplan
 =========

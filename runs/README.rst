@@ -238,3 +238,16 @@ before the clock tree. Each row has a record beside this file.
      - 0 router violations, DRC (main rules) and LVS passed
      - 659,631 um2 cells, 25.585 mW (goal 25.0 missed), ``core_clk`` 2.39
        to 2.87 ns at slow
+   * - r21
+     - 5d3c0de (views fedae8f, record 8f05c64)
+     - release 1.4 from a clean clone: unloaded tree buffers removed and
+       delay chains as delay cells at the tree stage; sign-off and
+       ``--release``
+     - -0.197 at the tree, -0.507 at global route, +0.121 (sign-off)
+     - 0 (sign-off)
+     - +0.078 (fast)
+     - 0 at global route
+     - 0 router violations, DRC (main rules) and LVS passed; extra rules
+       not finished
+     - 658,243 um2 cells, 24.895 mW (goal 25.0 met), ``core_clk`` 2.34
+       to 2.79 ns at slow

@@ -4,31 +4,32 @@
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed design of release 1.3, cells coloured by unit and the 55 spare-cell clusters ringed in red; the 1.4 layout keeps its floorplan, and its picture was not drawn again. The SRAMs stand at the periphery: spectrum 0 and 1 in the north corners with basis 0 between them, basis 1 and 2 turned on the west and east edges, every pin edge facing the centre. All 194 signal pins are on the south edge.
+The picture is the placed design of release 1.4 (run r21, `make place-image`), cells coloured by unit and the 55 spare-cell clusters ringed in red; `runs/layout_routed.png` shows the routed layout of the same build. The SRAMs stand at the periphery: spectrum 0 and 1 in the north corners with basis 0 between them, basis 1 and 2 turned on the west and east edges, every pin edge facing the centre. All 194 signal pins are on the south edge.
 
 ## Status
 
-**Release 1.4, the 130 MHz grade: not signed off.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns, against the specification's new limits. Function, register map (`INFO.REVISION` reads 1), outline, pins and their order are those of 1.3, and the layout has new base layers. One target is missed: the power on the sign-off workload is 25.585 mW against the goal of at most 25.0 mW, and stands in `signoff/pending` after three attempts (run r20). Everything else that sign-off judges passed.
+**Release 1.4, the 130 MHz grade: signed off.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns, against the specification's new limits. Function, register map (`INFO.REVISION` reads 1), outline, pins and their order are those of 1.3, and the layout has new base layers. Every target of the release is met, the power on the sign-off workload at 24.895 mW against the goal of at most 25.0 mW.
 
-The release candidate was built from a clean clone of commit c3ca36c with an empty `build/` (`make final views`, 8 threads), GDS sha256 `310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a`. The clone then took the commits that add its views (75c9553), its `runs/signoff.csv` (4d1bc14) and the chip-level SDC fix (551e4d6), none of which is an input of the flow, and on that build `signoff run signoff/ttp.toml` gave SIGNOFF OPEN in func, shift and capture at every corner: 31 checks passed, `goals` open on power, `frozen` and `levels` had nothing to judge, and the planted faults were all caught (1,579 s, run r20). `--release` was not run, since the open power goal fails it by design. The views check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan check and the spare check passed on the same build. A second clean build of the final commit was not made. The figures below come from that candidate (run r20) unless marked.
+The release was built from a clean clone of commit 5d3c0de with an empty `build/` (`make final views`, 8 threads, 65 minutes), GDS sha256 `b59c3aebb838a55aa42d59ca54f720c955af7707a31804e5c66f6536d008c8b8`. The clone then took the commits that add its views (fedae8f), fix two of the project's own checks for delay cells on a clock tree (1ff301d, ba3c582) and add its `runs/signoff.csv` (8f05c64); none of them is an input of the flow. On that build `signoff run signoff/ttp.toml --record` wrote the record, `signoff run signoff/ttp.toml --release` then gave SIGNOFF PASS with the release bars in func, shift and capture at every corner (32 checks passed, `frozen` and `levels` had nothing to judge, all 15 planted faults caught, `record` 16 of 16), and `make signoff` ran the views, their check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan and spare checks and sign-off again, with SIGNOFF PASS again (32 passed) and every own script passing. `make revision-trial` on the same layout changed one Via2 shape and no other mask (PASS), and `make ir-feeds` and the operating window's power ran there too. The figures below come from that build (run r21) unless marked.
 
-What 1.4 changed, each from a report that called for it (runs r17, r19, r20):
+What 1.4 changed, each from a report that called for it (runs r17, r19, r20, r21):
 
 - The update array registers the residual pair again in each component-lane slice (edge 6), so products land at edge 7, the new basis at 8 and the port B write at 9. 1.3's worst path (residual to product) would have been -0.546 ns at 7.692 ns.
 - Registers behind a clock gate lost a condition that equalled the gate's enable, which removed hold multiplexers (315 to 88 `mux2` in the synthesized netlist of commit b2d9e48) and brought branch coverage from 91.0% to 98.8%.
 - A `running` flag feeds the clock-gate and SRAM enables in place of a counter compare, the projection's rounding half is registered, and the lane copies of `RATE` and `RECON_SHIFT` are kept apart from synthesis merging.
 - The update array's rounding from the `RATE` copies is timed over two cycles. `RATE` settles on the edge after a pass start and the first word's rounding comes seven edges later, and an assertion in the RTL holds that (it fires on the planted fault `late_pass_rate`).
-- The clock tree stage balances the gated and free branches of `core_clk` twice (before and after the SRAM taps) by feeding gates and late leaves from other tree points and padding early leaves. The spread at the registers fell from 1.005 to 0.477 ns at slow. The SRAM clocks run 1.2 to 1.5 ns ahead.
+- The clock tree stage balances the gated and free branches of `core_clk` three times (before and after the SRAM taps, and after the delay cells) by feeding gates and late leaves from other tree points and padding early leaves. The spread at the registers fell from 1.005 to 0.451 ns at slow. The SRAM clock pins see the clock at 1.281 to 1.599 ns at slow, 1.0 to 1.3 ns ahead of the registers' mean of 2.609 ns.
+- The clock tree stage removes the tree buffers that the balance leaves without a load (42, nearly all `sg13g2_buf_8`), and puts delay cells of the same delay in place of the buffers inside the tree builder's delay chains (31 `sg13g2_buf_8` to 15 cells). Sign-off's clock group fell from 5.043 mW (release candidate, run r20) to 4.339 mW, and the workload's power from 25.585 to 24.895 mW.
 - `make release-1.3` rebuilds release 1.3 from its commit and found its sha256 `27593929...` (run r18).
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock setup, slow corner, max RC, 5% OCV | 130 MHz (7.692 ns), slack >= 0 | +0.250 ns (1.3: +0.309 at 8.547 ns) | sign-off `slack` |
-| Hold, every corner and mode | slack >= 0 | +0.076 ns (fast) | sign-off `slack` |
+| Core clock setup, slow corner, max RC, 5% OCV | 130 MHz (7.692 ns), slack >= 0 | +0.121 ns (1.3: +0.309 at 8.547 ns) | sign-off `slack` |
+| Hold, every corner and mode | slack >= 0 | +0.078 ns (fast) | sign-off `slack` |
 | Control clock | 65 MHz (15.384 ns) | met | sign-off `slack` |
-| Power on the sign-off workload | at most 25.0 mW (release goal) | **25.585 mW, missed** (1.3: 22.25 at 117 MHz) | sign-off `power`, `goals`; `signoff/pending` |
-| Operating power, line stream only | reported against 1.3's 52.34 mW | 59.71 mW at 130 MHz (1.3: 52.34 at 117 MHz) | sign-off `power` on `signoff/ttp_operating.toml`, run r20 |
-| `core_clk` spread at the registers, slow | at most 0.5 ns (release target) | 0.477 ns (1.3: 1.005), 440 hold buffers (1.3: 404) | `make clock-report` |
+| Power on the sign-off workload | at most 25.0 mW (release goal) | 24.895 mW (1.3: 22.25 at 117 MHz; run r20's candidate 25.585) | sign-off `power`, `goals` |
+| Operating power, line stream only | reported against 1.3's 52.34 mW | 59.02 mW at 130 MHz (1.3: 52.34 at 117 MHz) | sign-off `power` on `signoff/ttp_operating.toml` |
+| `core_clk` spread at the registers, slow | at most 0.5 ns (release target) | 0.451 ns, 2.339 to 2.790 ns (1.3: 1.005); 376 hold buffers (1.3: 404) | `make clock-report` |
 | Scan shift and capture | 25 MHz | met in both; 8 chains shift clean in simulation | sign-off `slack`, `make scan-shift` |
 | Spare cells | about 2% of the placed cells, clustered by plan | 1,155 in 55 clusters, none used, every spare on its plan | `make spare-check` |
 | Throughput | one line per 520 cycles | 520 cycles per line, on the RTL and on the routed netlist | `make throughput`, sign-off `bench` |
@@ -37,10 +38,10 @@ What 1.4 changed, each from a report that called for it (runs r17, r19, r20):
 | Outline | about 1.4 by 1, frozen at RTL freeze | die 1870.56 x 1338.12 um, core 1851.36 x 1323.00 um | sign-off `goals`, `make check-floorplan` |
 | Pins | all signal pins on the south edge, backbone order | 194 on the south edge, in file order | `make check-floorplan` |
 | Four-state reset | no control output unknown after reset | pass on the synthesized netlist | `make fourstate` |
-| Size | about 32,000 cells placed | 45,164 synthesized cells, 659,631 um2 of cells | sign-off `size` |
-| Static IR drop | at most 3% per rail | 0.046% (0.55 mV) worst rail at the 200 um TopMetal2 feed, 25.6 mW | sign-off `ir`, `power` |
+| Size | about 32,000 cells placed | 45,164 synthesized cells, 658,243 um2 of cells | sign-off `size` |
+| Static IR drop | at most 3% per rail | 0.048% (0.58 mV) worst rail at the 200 um TopMetal2 feed at 24.9 mW; 0.061% at the operating 59.0 mW | sign-off `ir`, `power` |
 | Routing, DRC, LVS, antennas | clean, no waiver | 0 router violations, DRC (590 main rules) and LVS passed, antennas passed | sign-off |
-| Kit's extra DRC rules | clean | not run on the 1.4 layout | see Open items |
+| Kit's extra DRC rules | clean | not finished on the 1.4 layouts, see Open items | `signoff/ttp_extra_rules.toml` |
 | Hand-off views | readable by the tools that consume them | views check 0 failed; chip-level trial PASS | `make views-check`, `make chip-trial` |
 | Release 1.3 rebuild | its sha256 | `27593929...` found again | `make release-1.3`, run r18 |
 
@@ -93,18 +94,16 @@ The project needs, on the machine:
 
 ## Open items
 
-`signoff/pending` holds one row, the power goal (`ttp:goals:power_mw`). What else was left out, found weak or not run:
+`signoff/pending` is empty. What was left out, found weak or not run:
 
-- Power: 25.585 mW on the 130 MHz workload against at most 25.0 mW. Release 1.3's 22.25 mW scaled to 130 MHz is 24.72 mW, and 1.4 adds about 230 flip-flops (the update array's residual copies and fifth basis stage, the kept lane copies, the rounding half) and clock-tree cells for the branch balance, against less logic. Three attempts on the tree builder's delay-buffer chains (1.09 mW in run r19) missed: downsizing them at the tree stage unsettled the branch balance, and downsizing them at the ECO saved 0.21 mW but lost 0.17 ns of setup (run r20). While the line stream runs the block draws 59.71 mW (1.3: 52.34 mW at 117 MHz), and its IR drop at that power is 0.062% (integration notes).
-- `--release` was not run on 1.4, since the open goal fails it, and no second clean build of the final commit was made. The candidate's build is a clean clone of c3ca36c moved to the later commits, which add views, the sign-off record and the chip SDC fix but change no flow input.
-- The kit's extra DRC rules were not run on the 1.4 layout. They took 12,700 s on one core for 1.3 (run r16), more than the time left for this release. The density rules were not checked, and the block carries no metal fill.
+- The kit's extra DRC rules (`signoff/ttp_extra_rules.toml`, one thread, 12,700 s on the 1.3 layout in run r16) were started on the release GDS and on the candidate's GDS of run r20 beside the other runs, and had not finished when these figures were written. Sign-off's own DRC ran the main rules only, as it does for a release of this size. The density rules were not checked, and the block carries no metal fill.
+- The power goal is met with 0.105 mW to spare. Sign-off's activity comes from a simulation without cell delays, so glitch power is left out.
+- Setup at slow is +0.121 ns, half of the candidate's +0.250 ns (run r20). The third branch balance at the tree stage moved 26 gates and leaves, the tree stage's setup repair ended at -0.197 ns against -0.013, and the routed layout kept less margin. The worst paths are the update array's product to new-basis paths.
+- The delay cells match each chain's delay at slow within 0.06 ns; at fast they were not matched, and the ECO's hold repair and `ctrl_clk` balance run on the result. The tree stage took 20 minutes, twice as long as before, most of it in the parasitic estimates of the delay-cell trials.
 - The update array's rounding path from the `RATE` copies is a two-cycle path in the functional SDC. Its proof is the RTL assertion and the pass timing written in the specification (Pipeline), not a formal proof; sign-off says it does not prove it.
-- The clock spread met 0.5 ns only after an ECO step: the tree stage's pads on wide leaves gave 198 ps of clock slew at typical, and the ECO upsizes them. The tree stage itself still picks a buf_2 pad by delay alone.
-- 440 hold buffers (1.3: 404); the tighter spread did not reduce them. The views check counts 17 clock-tree buffers with no load, which were not looked into.
+- The clock spread met 0.5 ns only after an ECO step: the tree stage's pads on wide leaves gave 198 ps of clock slew at typical in run r20, and the ECO upsizes them (13 on the release build). The tree stage itself still picks a buf_2 pad by delay alone.
 - Three mutants survive the testbench and change no output: an SRAM memory enable stuck at 1 while idle, the tie-low of `INFO.REVISION` bit 2 stuck at 0, and `refused` stuck at 1 in the enable of the `LINES_DROPPED` clock gate. The locked testbench cannot be given more tests.
 - The scan shift run gives the scan flops a model with a nonblocking update; shift hold is judged by sign-off's shift mode.
-- The placed-layout picture is 1.3's; no picture of the 1.4 layout was drawn.
-- `make revision-trial` was not run on 1.4.
 - Review findings Z1 and Z2 (the next metal change) stay open, as do W2, W3, F2 and F3.
 - The gate-level runs of `make throughput` and `make latency` have no delays, and the Verilator netlist run is two-state. Only seed 1 was run.
 - The hand-off views have known limits, listed in the integration notes (Limitations). The chip-level trial has no DRC or LVS with the kit's decks and no chip clock tree, and it drops path exceptions that lie wholly inside the block.
