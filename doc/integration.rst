@@ -14,19 +14,22 @@ them.
 The corners named below are slow (1.08 V, 125 C, maximum RC), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Timing includes 5% OCV.
 
-The figures of these notes come from run r20, the release 1.4 candidate. It
-is a clean clone of commit c3ca36c with the views of commit 75c9553, whose
-GDS has the sha256
-``310bdd682da504b00c7ff41c2ba049906d2eac07a3a2bae0e7412c8b2bfb8e0a``.
-A table that gives another release names it. On that build ``make signoff``
-wrote the views and stopped at their check, because ``runs/signoff.csv``
-still held release 1.3's record (see How the views are checked). The own
-scripts then ran with ``make -k``, and ``signoff run signoff/ttp.toml
---record`` wrote the record of run r20. With that record and the chip-level
-trial's SDC translation of commit 551e4d6, ``signoff run signoff/ttp.toml``
-on the same build gave SIGNOFF OPEN: 31 checks passed, among them every
-timing, power, IR, DRC, LVS and planted-fault check, and the power goal is
-open at 25.58 mW against 25.0 mW. The candidate is therefore not signed off.
+The figures of these notes come from run r21, the release 1.4 build. It is
+a clean clone of commit 5d3c0de with the views of commit fedae8f, whose GDS
+has the sha256
+``b59c3aebb838a55aa42d59ca54f720c955af7707a31804e5c66f6536d008c8b8``.
+A table that gives another release names it. On that build the own scripts
+ran first with ``make -k``. The views check failed there only because
+``runs/signoff.csv`` still held run r20's record (see How the views are
+checked), and the spare check lost the clock trees at their new delay cells
+(see Spare cells). ``signoff run signoff/ttp.toml --record`` then wrote the
+record of run r21. Its own verdict was SIGNOFF FAIL, because the planted-fault
+check runs those two checks clean first. With that record and the spare
+check's fix of commit ba3c582, ``make signoff`` on the same build gave
+SIGNOFF PASS: 32 checks passed, among them every timing, power, IR, DRC, LVS
+and planted-fault check, and the power goal is met at 24.89 mW against
+25.0 mW. ``signoff run signoff/ttp.toml --release`` on the same build also
+gave SIGNOFF PASS with 32 checks. Neither ran the kit's extra DRC rules.
 ``make clock-report``, ``make ir-feeds`` and the operating window's power and
 IR ran on the same build.
 
@@ -43,18 +46,18 @@ change. The register map is that of 1.3, and ``INFO`` still reads
   The external delays at the ports are those of 1.3, so the chip's part of
   each port budget stays the same and the block keeps less inside (Port
   budgets).
-* Power. The block draws 25.58 mW on the sign-off workload (22.25 mW in 1.3
-  at 117 MHz) and 59.71 mW while the line stream runs (52.34 mW in 1.3). The
+* Power. The block draws 24.89 mW on the sign-off workload (22.25 mW in 1.3
+  at 117 MHz) and 59.02 mW while the line stream runs (52.34 mW in 1.3). The
   second figure is the one for the chip's power budget while the detector
   takes data. It is sign-off's power over the window of the workload run from
   the first line's first beat to the last word of the last result group
   (``signoff/ttp_operating.toml``, 142.09 to 242.22 us). Outside that window,
   with the stream idle and only register traffic, the block draws about
-  2.7 mW, the workload's energy less the window's over the remaining 149 us
+  2.0 mW, the workload's energy less the window's over the remaining 149 us
   (about 2.1 mW in 1.3).
 * Clock arrivals. The gated and free branches of ``core_clk`` are balanced
   to one mean, so the spread at the registers is about half that of 1.3, and
-  the SRAM clocks run about 1.2 ns ahead of the registers at slow (Insertion
+  the SRAM clocks run about 1.1 ns ahead of the registers at slow (Insertion
   delay). The chip balances to the mean arrival, as before.
 * Timing models and abstract. The Liberty models were rewritten. The
   abstract LEF was rewritten as well, because each pin carries its own Metal2
@@ -63,11 +66,12 @@ change. The register map is that of 1.3, and ``INFO`` still reads
 
 The table gives sign-off's power by group at the typical corner, for 1.3 from
 run r18 (``make release-1.3``, each release on its own workload and window)
-and for 1.4 from run r20. The 1.4 workload figure is the ``--record`` run
-above, and the operating figure is ``signoff run signoff/ttp_operating.toml
---only power,ir`` on the same build.
+and for 1.4 from run r21. The 1.4 workload figures are those of ``make
+signoff`` above, and the ``--record`` and ``--release`` runs gave the same.
+The operating figures are ``signoff run signoff/ttp_operating.toml --only
+power,ir`` on the same build.
 
-.. list-table:: Power by group, mW (sign-off, typical corner, runs r18 and r20)
+.. list-table:: Power by group, mW (sign-off, typical corner, runs r18 and r21)
    :header-rows: 1
 
    * - Group
@@ -77,9 +81,9 @@ above, and the operating figure is ``signoff run signoff/ttp_operating.toml
      - Operating 1.4
    * - clock trees and gates
      - 3.89
-     - 5.04
+     - 4.34
      - 6.99
-     - 8.94
+     - 8.21
    * - flip-flops
      - 5.35
      - 6.45
@@ -87,9 +91,9 @@ above, and the operating figure is ``signoff run signoff/ttp_operating.toml
      - 14.13
    * - logic
      - 3.30
-     - 3.31
+     - 3.32
      - 7.84
-     - 7.87
+     - 7.91
    * - SRAMs
      - 9.70
      - 10.78
@@ -97,9 +101,9 @@ above, and the operating figure is ``signoff run signoff/ttp_operating.toml
      - 28.77
    * - total
      - 22.25
-     - 25.58
+     - 24.89
      - 52.34
-     - 59.71
+     - 59.02
 
 
 Clocks
@@ -120,7 +124,7 @@ other. Inside the block ``ctrl_clk`` is balanced to ``core_clk`` (Insertion dela
 Insertion delay
 ---------------
 
-Both clock trees are deep (about 1.0 to 2.9 ns at the registers, depending
+Both clock trees are deep (about 0.9 to 2.8 ns at the registers, depending
 on the corner). The chip's clock tree must treat each clock pin of the block
 as a sink with the block's mean register arrival as its insertion delay, so
 that the block's registers see a clock edge at the same time as the
@@ -128,20 +132,20 @@ backbone's registers. The port budgets count from that edge. If the chip
 balances only to the pins, the backbone's short paths into the block will fail
 hold by about the insertion delay.
 
-The table is ``make clock-report`` on the layout of run r20, on the extracted
+The table is ``make clock-report`` on the layout of run r21, on the extracted
 parasitics scaled per corner as in sign-off. The register rows count the
 registers only, and the 3,280 registers of ``core_clk`` include the 110 spare
-flip-flops. The eight SRAM clock pins are fed early on purpose, about 1.2 ns
-ahead of the registers at slow (0.73 ns at typical, 0.47 ns at fast), to give
+flip-flops. The eight SRAM clock pins are fed early on purpose, about 1.1 ns
+ahead of the registers at slow (0.70 ns at typical, 0.45 ns at fast), to give
 the SRAM reads time within the 7.692 ns period. They need nothing from the
-chip. The spread of ``core_clk`` at slow is 0.48 ns (1.0 ns in 1.3), because
+chip. The spread of ``core_clk`` at slow is 0.45 ns (1.0 ns in 1.3), because
 the clock tree stage now balances the registers behind clock gates to the same
 mean as the free ones. The registers on port paths stay within sign-off's
 bound of 0.5 ns from the mean, so the port budgets hold. At slow, sign-off's
-``clocks`` check found the 157 port registers of ``core_clk`` within 0.153 ns
-of the mean and the 87 of ``ctrl_clk`` within 0.103 ns.
+``clocks`` check found the 157 port registers of ``core_clk`` within 0.163 ns
+of the mean and the 87 of ``ctrl_clk`` within 0.064 ns.
 
-.. list-table:: Clock arrival, run r20 (release 1.4 candidate, ``make clock-report``, ns)
+.. list-table:: Clock arrival, run r21 (release 1.4, ``make clock-report``, ns)
    :header-rows: 1
 
    * - Corner
@@ -155,74 +159,76 @@ of the mean and the 87 of ``ctrl_clk`` within 0.103 ns.
      - ``core_clk``
      - registers
      - 3,280
-     - 2.390
-     - 2.598
-     - 2.868
+     - 2.339
+     - 2.609
+     - 2.790
    * - slow
      - ``core_clk``
      - SRAM clock pins
      - 8
-     - 1.240
-     - 1.401
-     - 1.501
+     - 1.281
+     - 1.464
+     - 1.599
    * - slow
      - ``ctrl_clk``
      - registers
      - 142
-     - 2.479
-     - 2.583
-     - 2.603
+     - 2.516
+     - 2.581
+     - 2.597
    * - typical
      - ``core_clk``
      - registers
      - 3,280
-     - 1.473
+     - 1.416
      - 1.600
-     - 1.742
+     - 1.709
    * - typical
      - ``core_clk``
      - SRAM clock pins
      - 8
-     - 0.782
-     - 0.866
-     - 0.916
+     - 0.806
+     - 0.902
+     - 0.971
    * - typical
      - ``ctrl_clk``
      - registers
      - 142
-     - 1.535
-     - 1.604
-     - 1.619
+     - 1.559
+     - 1.603
+     - 1.616
    * - fast
      - ``core_clk``
      - registers
      - 3,280
-     - 0.957
-     - 1.045
-     - 1.133
+     - 0.902
+     - 1.036
+     - 1.111
    * - fast
      - ``core_clk``
      - SRAM clock pins
      - 8
-     - 0.525
-     - 0.571
+     - 0.543
      - 0.591
+     - 0.625
    * - fast
      - ``ctrl_clk``
      - registers
      - 142
-     - 1.039
-     - 1.079
-     - 1.089
+     - 1.052
+     - 1.078
+     - 1.087
 
 The mean register arrival of ``core_clk`` minus that of ``ctrl_clk`` is
-0.014 ns at slow, -0.004 ns at typical and -0.034 ns at fast, so the offset at
-the pins is in effect the offset at the registers. The trees hold 4
-``sg13g2_buf_16``, 493 ``sg13g2_buf_8``, 423 ``sg13g2_buf_4`` and 41
-``sg13g2_buf_2`` on ``core_clk`` and 38 ``sg13g2_buf_8`` and 13
-``sg13g2_buf_4`` on ``ctrl_clk``, with 20 clock gates (17 and 3). The layout
-holds 440 hold buffers: 282 from the clock tree stage, 39 from the global
-route and 119 from the ECO.
+0.027 ns at slow, -0.003 ns at typical and -0.042 ns at fast, so the offset at
+the pins is in effect the offset at the registers. The trees hold 3
+``sg13g2_buf_16``, 427 ``sg13g2_buf_8``, 423 ``sg13g2_buf_4``, 47
+``sg13g2_buf_2`` and 7 ``sg13g2_buf_1`` on ``core_clk`` and 37
+``sg13g2_buf_8``, 13 ``sg13g2_buf_4`` and one ``sg13g2_buf_1`` on
+``ctrl_clk``, with 20 clock gates (17 and 3). ``core_clk`` also holds five
+delay cells (one ``sg13g2_dlygate4sd1_1``, three ``sg13g2_dlygate4sd2_1`` and
+one ``sg13g2_dlygate4sd3_1``). The layout holds 376 hold buffers: 195 from
+the clock tree stage, 61 from the global route and 120 from the ECO.
 
 The Liberty models carry the insertion delay of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for the chip's clock
@@ -338,15 +344,16 @@ derived in the specification (Budgets).
      - 7.692
      - 7.19
 
-Sign-off of run r20 met every port at every corner. Its slack items name the
+Sign-off of run r21 met every port at every corner. Its slack items name the
 worst output path of each corner and the worst path overall, but give no
-separate item for inputs. At slow the worst output setup slack is 1.236 ns
-(``scan_out[6]``) and the worst output hold slack 0.354 ns
-(``res_tdata[11]``). The output hold slack falls to 0.215 ns at typical and
-0.144 ns at fast, on the same port. The worst setup path of the block starts
-at an input only at typical and fast (``res_tready``, 1.766 and 2.480 ns). At
-slow it lies inside the block (0.250 ns). Slacks of the pixel and AXI4-Lite
-inputs on their own are not in the sign-off report, and we give none here.
+separate item for inputs. At slow the worst output setup slack is 1.147 ns
+(``scan_out[6]``) and the worst output hold slack 0.366 ns
+(``res_tdata[15]``). The output hold slack falls to 0.234 ns at typical on the
+same port and to 0.144 ns at fast, where the worst is ``axil_rdata[20]``. The
+worst setup path of the block starts at an input only at typical and fast
+(``res_tready``, 1.773 and 2.486 ns). At slow it lies inside the block
+(0.121 ns). Slacks of the pixel and AXI4-Lite inputs on their own are not in
+the sign-off report, and we give none here.
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode. The
 functional constraints hold them there by case analysis and still give the
@@ -363,7 +370,7 @@ north to south over the whole height of the die, with VDD and VSS alternating
 The block uses nothing on TopMetal2, so the chip's grid is free to run across
 it.
 
-.. list-table:: TopMetal1 supply straps, abstract LEF of run r20, unchanged since release 1.1 (x of the strap centre)
+.. list-table:: TopMetal1 supply straps, abstract LEF of run r21, unchanged since release 1.1 (x of the strap centre)
    :header-rows: 1
 
    * - Net
@@ -390,59 +397,59 @@ That gives 7 VDD rows and 6 VSS rows, or 168 VDD and 150 VSS feed points, and
 sign-off's IR check feeds the block at exactly these points. A finer grid can
 only help. A coarser one must be checked again, because the drop grows with
 the pitch, as the table shows. Each row is sign-off's ``ir`` check alone on the
-build of run r20 (GDS ``310bdd68...``), run by ``make ir-feeds`` with that
+build of run r21 (GDS ``b59c3aeb...``), run by ``make ir-feeds`` with that
 feed and the power of the sign-off workload. The 600 um grid puts VDD at
 150 um and VSS at 450 um above the south edge (48 and 50 feed points).
 
-.. list-table:: Static IR drop with different feeds, run r20 (``make ir-feeds``, sign-off workload, release 1.3 in brackets)
+.. list-table:: Static IR drop with different feeds, run r21 (``make ir-feeds``, sign-off workload, release 1.3 in brackets)
    :header-rows: 1
 
    * - Feed
      - VDD
      - VSS
    * - TopMetal2 crossings, each net every 200 um
-     - 0.043% (0.511 mV) [0.033%]
-     - 0.046% (0.554 mV) [0.033%]
+     - 0.040% (0.478 mV) [0.033%]
+     - 0.048% (0.575 mV) [0.033%]
    * - every strap fed along its whole length
-     - 0.039% (0.469 mV) [0.031%]
-     - 0.043% (0.510 mV) [0.033%]
+     - 0.040% (0.478 mV) [0.031%]
+     - 0.045% (0.536 mV) [0.033%]
    * - TopMetal2 crossings, each net every 600 um
      - 0.062% (0.748 mV) [0.055%]
-     - 0.071% (0.849 mV) [0.045%]
+     - 0.071% (0.847 mV) [0.045%]
 
-The drop grew from 1.3 because the block draws more at 130 MHz (25.6 mW
+The drop grew from 1.3 because the block draws more at 130 MHz (24.9 mW
 against 22.2 mW on the sign-off workload). The worst points are delay buffers
 of ``core_clk`` and, for VDD with the 600 um feed, the basis 0 SRAM.
 
 The static IR budget is 3% per rail (36 mV at 1.2 V). The block's part, from
 its TopMetal1 straps down to the cells with the 200 um feed above, is given
 for two loads. Sign-off's ``ir`` check takes the power of the whole workload
-run (25.6 mW), which is the first row of the table. While the line stream runs
-the block draws 59.7 mW (Release 1.4), and the ``ir`` check of the operating
+run (24.9 mW), which is the first row of the table. While the line stream runs
+the block draws 59.0 mW (Release 1.4), and the ``ir`` check of the operating
 run, at the same 200 um feed, gives the larger drop. The chip must allow for
 the operating figure, and what is left of the 3% is its share for its grid
 down to the block's straps.
 
-.. list-table:: Static IR drop at the 200 um feed, run r20
+.. list-table:: Static IR drop at the 200 um feed, run r21
    :header-rows: 1
 
    * - Load
      - Power (mW)
      - VDD
      - VSS
-   * - sign-off workload (``signoff run signoff/ttp.toml --record``)
-     - 25.58
-     - 0.043% (0.511 mV)
-     - 0.046% (0.554 mV)
+   * - sign-off workload (``make signoff``)
+     - 24.89
+     - 0.040% (0.478 mV)
+     - 0.048% (0.575 mV)
    * - line stream (``signoff run signoff/ttp_operating.toml --only power,ir``)
-     - 59.71
-     - 0.055% (0.661 mV)
-     - 0.062% (0.740 mV)
+     - 59.02
+     - 0.051% (0.610 mV)
+     - 0.061% (0.737 mV)
 
-In both the worst point is a delay buffer of ``core_clk``
-(``delaybuf_17_core_clk`` for VDD, ``delaybuf_46_core_clk`` or
-``delaybuf_47_core_clk`` for VSS). The other two feeds were run with the
-workload's power only.
+In both the worst point is a delay buffer of ``core_clk``. For VSS it is
+``delaybuf_46_core_clk`` in both, and for VDD ``delaybuf_48_core_clk`` on the
+workload and ``delaybuf_17_core_clk`` while the line stream runs. The other
+two feeds were run with the workload's power only.
 
 
 Placement and keep-outs
@@ -457,7 +464,7 @@ and on Metal3 the obstruction also leaves 0.775 um around each signal pin for
 a via. On TopMetal1 the 49 supply straps stand in 1.64 um gaps of the
 obstruction. The 9.6 um strips at the west and east ends of the die are not
 obstructed and hold no metal. Only the wells at the row ends reach 0.24 um into
-them. These figures come from the abstract LEF of run r20 and its check
+them. These figures come from the abstract LEF of run r21 and its check
 against ``final.gds`` (see Hand-off views), which found every shape from
 Metal1 to TopMetal1 under an obstruction or a pin. The reach of the wells was
 measured on the GDS of release 1.1, and the rows have not moved since. The
@@ -471,12 +478,12 @@ Pin order
 =========
 
 The 194 signal pins lie on Metal2 along the south edge at a 9.12 um pitch,
-from x = 14.40 to 1774.56 um (abstract LEF of run r20, with every pin shape
+from x = 14.40 to 1774.56 um (abstract LEF of run r21, with every pin shape
 and strap as in release 1.0.1). Each pin is 0.2 um wide and reaches 1 um into
 the block. No pins are on the north, west or east edges. From west to east
 the groups are:
 
-.. list-table:: Signal pin groups, abstract LEF of run r20
+.. list-table:: Signal pin groups, abstract LEF of run r21
    :header-rows: 1
 
    * - Group
@@ -538,12 +545,12 @@ Scan was inserted by the flow into eight chains, which hold all 3,312 flops
 of the 1.4 design, ``STATUS.BASIS_REFUSED`` among them on chain 7. The 110
 spare flip-flops are on no chain. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain mixes the two clocks. The table is ``make
-scan-shift`` on the routed database of run r20, which traced every chain and
+scan-shift`` on the routed database of run r21, which traced every chain and
 shifted a pattern through each without a lost bit (SCAN PASS). The chain file
 of the flow (``scan_chains.txt``) and the floorplan check give the same
 lengths.
 
-.. list-table:: Scan chains, run r20 (``make scan-shift``)
+.. list-table:: Scan chains, run r21 (``make scan-shift``)
    :header-rows: 1
 
    * - Chains
@@ -625,8 +632,11 @@ spare flip-flops hang on existing ``core_clk`` leaves, mostly behind the
 design's clock gates, and are held in reset, so they draw little clock power.
 The spare clock gate is tied off whole. No spare is on a scan chain, and the
 views carry them as ordinary cells. None is in use in release 1.4, and
-``make spare-check`` on run r20 found all 1,155 spares of the 55 clusters on
-their plan.
+``make spare-check`` on run r21 found all 1,155 spares of the 55 clusters on
+their plan, with the 110 spare flip-flops on 86 leaves of ``core_clk``. The
+check follows the clock trees through delay cells since commit ba3c582. Its
+first run on that build, before the fix, failed 16 spare flip-flops as
+clocked by no tree.
 
 
 Hand-off views
@@ -699,7 +709,7 @@ The abstract starts from OpenROAD's ``write_abstract_lef``, which covers each
 layer from Metal1 to TopMetal1 with one rectangle. ``scripts/abstract_lef.py``
 then reads ``final.gds`` and gives each signal pin the metal of its own net
 that touches it on the pin's layer, that is the Metal2 wire from the pin up to
-its first via. In run r20 that wire reaches 9.4 um or less into the block for
+its first via. In run r21 that wire reaches 9.4 um or less into the block for
 104 of the 194 signal pins, and at most 28.7 um, at ``core_clk``. Every
 obstruction keeps the layer's extent but stays the layer's minimum spacing
 away from each pin and strap (0.21 um on Metal2, 1.64 um on TopMetal1). On
@@ -743,10 +753,10 @@ together with ``ttp.v`` and the SPEF. Sign-off picks the register for each
 corner, which is why the input ports' hold at fast can read a few ps better
 with the SDC view than in sign-off (3.5 ps on the views of release 1.1).
 
-The functional netlist ``ttp.v`` leaves out the 318,942 fill and decap cells
-of run r20 and keeps its 203 antenna diodes, which are connected, so it holds
-49,287 instances. The supply netlist ``ttp_pg.v`` keeps every placed instance
-(368,229).
+The functional netlist ``ttp.v`` leaves out the 319,329 fill and decap cells
+of run r21 and keeps its 187 antenna diodes, which are connected, so it holds
+49,193 instances. The supply netlist ``ttp_pg.v`` keeps every placed instance
+(368,522).
 
 Using the timing models
 -----------------------
@@ -760,12 +770,12 @@ clock arrival at the pin, so a chip timed to the pin alone sees the hold
 requirement of the model figures below in full.
 
 These are the model's figures for a rising input or output against the rising
-clock edge, with 20 fF on the outputs, from the views check of run r20 (the
+clock edge, with 20 fF on the outputs, from the views check of run r21 (the
 ``model_CORNER.log`` files of its work folder), and the clock tree arcs of
 the clock pins (rising) as written in ``ttp_slow.lib``, ``ttp_typ.lib`` and
 ``ttp_fast.lib``.
 
-.. list-table:: Model figures, run r20 (release 1.4 candidate, ns)
+.. list-table:: Model figures, run r21 (release 1.4, ns)
    :header-rows: 1
 
    * - Figure
@@ -773,56 +783,56 @@ the clock pins (rising) as written in ``ttp_slow.lib``, ``ttp_typ.lib`` and
      - Typical
      - Fast
    * - ``px_data[0]`` setup
-     - -1.631
-     - -1.014
-     - -0.662
+     - -1.533
+     - -0.962
+     - -0.636
    * - ``px_data[0]`` hold
-     - 1.707
-     - 1.057
-     - 0.691
+     - 1.609
+     - 1.005
+     - 0.665
    * - ``res_tvalid`` clock to output
-     - 3.166
-     - 1.963
-     - 1.297
+     - 3.064
+     - 1.907
+     - 1.263
    * - ``res_tdata[0]`` clock to output
-     - 2.940
-     - 1.833
-     - 1.224
+     - 2.951
+     - 1.846
+     - 1.223
    * - ``axil_awaddr[2]`` setup
-     - -1.128
-     - -0.762
-     - -0.567
+     - -1.113
+     - -0.754
+     - -0.561
    * - ``axil_awaddr[2]`` hold
-     - 1.214
-     - 0.813
-     - 0.598
+     - 1.199
+     - 0.804
+     - 0.593
    * - ``axil_rdata[0]`` clock to output
-     - 3.173
-     - 1.966
-     - 1.311
+     - 3.170
+     - 1.965
+     - 1.310
    * - ``core_clk`` clock tree path, min
-     - 1.126
-     - 0.717
-     - 0.489
+     - 1.164
+     - 0.739
+     - 0.506
    * - ``core_clk`` clock tree path, max
-     - 2.752
-     - 1.677
-     - 1.096
+     - 2.673
+     - 1.643
+     - 1.074
    * - ``ctrl_clk`` clock tree path, min
-     - 2.439
-     - 1.512
-     - 1.025
+     - 2.476
+     - 1.536
+     - 1.039
    * - ``ctrl_clk`` clock tree path, max
-     - 2.563
-     - 1.596
-     - 1.076
+     - 2.558
+     - 1.593
+     - 1.074
 
 The setup figures are negative and the hold figures large because they are
 measured against the edge at the clock pin, which the block's registers see
 one clock tree later. Over all 103 inputs that have arcs, taking the larger of
-the rising and falling input, the largest hold requirement is 1.852 ns at
-slow, 1.161 ns at typical and 0.804 ns at fast, each at ``axil_wdata[15]``.
-The largest setup requirement is at ``px_valid``: 0.427, 0.187 and 0.058 ns.
+the rising and falling input, the largest hold requirement is 1.880 ns at
+slow, 1.178 ns at typical and 0.815 ns at fast, each at ``axil_wdata[3]``.
+The largest setup requirement is at ``px_valid``: 0.575, 0.264 and 0.115 ns.
 
 How the views are checked
 -------------------------
@@ -862,26 +872,26 @@ timing ``ttp.v`` in ``sta`` with each corner's cells, SPEF and ``ttp_func.sdc``.
 The worst setup slack at slow and the worst hold slack at fast must lie within
 5 ps of sign-off's, as recorded in ``runs/signoff.csv``.
 
-In run r20, 157 of the 158 checks passed. The one failure was the SPEF's
-setup slack at slow, 0.24965 ns, against the 0.309068 ns of release 1.3's
-record, which ``runs/signoff.csv`` still held when ``make signoff`` ran.
-Against the record of run r20 (0.249647 ns) the same check passes with no
-difference, as the clean run of sign-off's planted-fault check shows, and the
-hold slack at fast, 0.07617 ns, lies within 0.1 ps of sign-off's 0.076151 ns.
-The models agreed with the block's own timing within 0.5 ps on all 174
-figures, the largest difference being the clock to output of
+The views check ran twice on run r21. In the first run 157 of the 158 checks
+passed. The one failure was the SPEF's setup slack at slow, 0.12133 ns,
+against the 0.249647 ns of run r20's record, which ``runs/signoff.csv`` still
+held. In ``make signoff``, after ``--record`` had written the record of run
+r21, all 158 passed, and the setup slack at slow (0.12133 ns) and the hold
+slack at fast (0.07763 ns) matched sign-off's 0.121336 and 0.077635 ns to
+within 0.1 ps. The models agreed with the block's own timing within 0.5 ps on
+all 174 figures, the largest difference being the clock to output of
 ``res_tdata[0]`` at fast. The written SDC files gave the same slack as the
 committed ones on the 160 worst endpoints of each of the three modes (setup
 and hold, slow and fast). The worst hold path is inside the block, so the
 reference register of the input budgets (see How the views are made) does not
-show in it. The LEF's 196 pins hold the DEF's 341 rectangles and 1,035
+show in it. The LEF's 196 pins hold the DEF's 341 rectangles and 1,031
 rectangles of the pins' own metal, and the GDS has a pin shape (datatype 2)
-and a label (datatype 25) on each DEF pin. Of the 49,287 instances of
-``ttp.v``, no driver with a load lacks parasitics, and 866 drivers have no
+and a label (datatype 25) on each DEF pin. Of the 49,193 instances of
+``ttp.v``, no driver with a load lacks parasitics, and 845 drivers have no
 wire and no load. They are the 825 open outputs of the spare cells, 16 unused
-SRAM outputs, the four unused address bits, 17 buffers of the clock trees and
-4 wire buffers. Of the 111 inputs, 107 have an antenna diode on their net, and
-the other four are the unused address bits, which reach no gate.
+SRAM outputs and the four unused address bits. Of the 111 inputs, 107 have an
+antenna diode on their net, and the other four are the unused address bits,
+which reach no gate.
 
 ``make chip-trial`` builds a chip of 1951.2 x 1428.84 um around the block from
 the LEF, the Liberty models, the netlist, the SPEF and the SDC views alone. A
@@ -894,16 +904,15 @@ the block, the trial moves each reference to the block's clock pin with that
 register's latency, measured on ``ttp.v`` and the SPEF. Path exceptions that
 lie wholly inside the block, such as the update array's two-cycle rounding
 path of release 1.4, are dropped, because the timing model already holds
-them. On the views of run r20 it passed with no router violation, no open
+them. On the views of run r21 it passed with no router violation, no open
 net, no wire within spacing of an obstruction, 168 VDD and 150 VSS feeds with
-no strap unfed, and a worst slack of 0.742 ns setup at slow and 0.144 ns hold
+no strap unfed, and a worst slack of 0.710 ns setup at slow and 0.142 ns hold
 at fast in the functional mode (1.464 and 0.132 ns on the 1.1 views, run
-r10). In ``make signoff`` on that build the trial did not run, and the first
-trial after it stopped at the translation of that multicycle path, before
-commit 551e4d6. On the release 1.0 LEF its router reported no violation
-either, because it ends each wire on an obstruction that covers the pin, and
-the trial failed on its own spacing check of the wires against the
-obstructions.
+r10). It ran twice on that build, before the record of run r21 and in
+``make signoff``, with the same figures. On the release 1.0 LEF its router
+reported no violation either, because it ends each wire on an obstruction that
+covers the pin, and the trial failed on its own spacing check of the wires
+against the obstructions.
 
 The check does not compare ``ttp_pg.v`` with the GDS, which is left to
 sign-off LVS, and it does not check the models' slew and capacitance limits.
@@ -914,7 +923,7 @@ Limitations
 -----------
 
 * The models show a large hold requirement at the input pins (up to
-  1.852 ns at slow, 1.161 ns at typical and 0.804 ns at fast in run r20),
+  1.880 ns at slow, 1.178 ns at typical and 0.815 ns at fast in run r21),
   because the clock trees are deep. A chip that balances
   only to the block's clock pins will see hold violations there.
 * The models contain no derates. The integrator applies their own OCV. At

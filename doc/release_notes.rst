@@ -81,7 +81,7 @@ Changed
 * Clock power (run r21): the tree stage removes the tree buffers that the
   branch balance leaves without a load (42), and puts delay cells in place of
   the buffers inside the tree builder's delay chains (31 ``sg13g2_buf_8`` to
-  15 delay cells of the same delay at slow). The clock group fell from
+  15 delay cells of the same delay at slow, 13 of them left in the layout). The clock group fell from
   5.043 to 4.339 mW, and the power table and the spare check now follow a
   clock tree through delay cells.
 * Global route routes the repaired placement again whole, since incremental

@@ -788,7 +788,8 @@ that fed them were left switching with no load; the clock tree stage now
 removes them (42 on the release build, nearly all ``sg13g2_buf_8``). The tree
 builder delays the free-running branches with chains of ``sg13g2_buf_8``; in
 each chain the buffers between the first and the last give way to delay cells
-of the same delay at slow (31 buffers to 15 cells). Sign-off's clock group
+of the same delay at slow (31 buffers to 15 cells, 13 of which stay once the
+branch balance has run again). Sign-off's clock group
 fell from 5.04 mW (run r20) to 4.34 mW, and the workload's power from 25.585
 to 24.895 mW. The release notes give the tables.
 

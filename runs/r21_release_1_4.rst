@@ -67,7 +67,10 @@ The clock tree stage on the release build::
     chains balanced core_clk slow: 3280 registers, latency mean 2.754, min 2.621, max 2.966 ns
     cts slow: setup WNS -0.197 TNS -13.955, hold WNS 0.137 TNS 0.000 ns
 
-Ten chains changed; the largest miss at slow is the chain above the update
+Ten chains changed. The third balance then left two of the new
+``sg13g2_buf_1`` without a load, and they were among the 7 buffers removed
+after it, since ``4_cts.odb`` holds 13 delay cells (five
+``sg13g2_dlygate4sd*``, eight ``sg13g2_buf_1``). The largest miss at slow is the chain above the update
 array's gate (+0.060 ns, one buf_8 for one buf_1). The stage took 1,204 s
 against about 540 s before, most of it in the parasitic estimates of the
 delay-cell trials. A first version of step 2, which took the first delay cell

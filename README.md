@@ -19,7 +19,7 @@ What 1.4 changed, each from a report that called for it (runs r17, r19, r20, r21
 - A `running` flag feeds the clock-gate and SRAM enables in place of a counter compare, the projection's rounding half is registered, and the lane copies of `RATE` and `RECON_SHIFT` are kept apart from synthesis merging.
 - The update array's rounding from the `RATE` copies is timed over two cycles. `RATE` settles on the edge after a pass start and the first word's rounding comes seven edges later, and an assertion in the RTL holds that (it fires on the planted fault `late_pass_rate`).
 - The clock tree stage balances the gated and free branches of `core_clk` three times (before and after the SRAM taps, and after the delay cells) by feeding gates and late leaves from other tree points and padding early leaves. The spread at the registers fell from 1.005 to 0.451 ns at slow. The SRAM clock pins see the clock at 1.281 to 1.599 ns at slow, 1.0 to 1.3 ns ahead of the registers' mean of 2.609 ns.
-- The clock tree stage removes the tree buffers that the balance leaves without a load (42, nearly all `sg13g2_buf_8`), and puts delay cells of the same delay in place of the buffers inside the tree builder's delay chains (31 `sg13g2_buf_8` to 15 cells). Sign-off's clock group fell from 5.043 mW (release candidate, run r20) to 4.339 mW, and the workload's power from 25.585 to 24.895 mW.
+- The clock tree stage removes the tree buffers that the balance leaves without a load (42, nearly all `sg13g2_buf_8`), and puts delay cells of the same delay in place of the buffers inside the tree builder's delay chains (31 `sg13g2_buf_8` to 15 cells, of which the third balance left 13 in the layout: five `sg13g2_dlygate4sd*` and eight `sg13g2_buf_1`). Sign-off's clock group fell from 5.043 mW (release candidate, run r20) to 4.339 mW, and the workload's power from 25.585 to 24.895 mW.
 - `make release-1.3` rebuilds release 1.3 from its commit and found its sha256 `27593929...` (run r18).
 
 | Target | Specification | Measured | From |
