@@ -8,7 +8,7 @@ The picture is the placed design of release 1.4 (run r21, `make place-image`), c
 
 ## Status
 
-**Release 1.4, the 130 MHz grade: signed off.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns, against the specification's new limits. Function, register map (`INFO.REVISION` reads 1), outline, pins and their order are those of 1.3, and the layout has new base layers. Every target of the release is met, the power on the sign-off workload at 24.895 mW against the goal of at most 25.0 mW.
+**Release 1.4, the 130 MHz grade: signed off.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns, against the specification's new limits. Function, register map (`INFO.REVISION` reads 1), outline, pins and their order are those of 1.3, and the layout has new base layers. Every target that sign-off and the project's scripts judge is met, the power on the sign-off workload at 24.895 mW against the goal of at most 25.0 mW. The kit's extra DRC rules had not finished on the 1.4 layout when these figures were written (Open items).
 
 The release was built from a clean clone of commit 5d3c0de with an empty `build/` (`make final views`, 8 threads, 65 minutes), GDS sha256 `b59c3aebb838a55aa42d59ca54f720c955af7707a31804e5c66f6536d008c8b8`. The clone then took the commits that add its views (fedae8f), fix two of the project's own checks for delay cells on a clock tree (1ff301d, ba3c582) and add its `runs/signoff.csv` (8f05c64); none of them is an input of the flow. On that build `signoff run signoff/ttp.toml --record` wrote the record, `signoff run signoff/ttp.toml --release` then gave SIGNOFF PASS with the release bars in func, shift and capture at every corner (32 checks passed, `frozen` and `levels` had nothing to judge, all 15 planted faults caught, `record` 16 of 16), and `make signoff` ran the views, their check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan and spare checks and sign-off again, with SIGNOFF PASS again (32 passed) and every own script passing. `make revision-trial` on the same layout changed one Via2 shape and no other mask (PASS), and `make ir-feeds` and the operating window's power ran there too. The figures below come from that build (run r21) unless marked.
 
