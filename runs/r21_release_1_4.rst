@@ -22,15 +22,15 @@ trial edit in that session only:
   moves: 35 buffers in all, 33 of them ``sg13g2_buf_8``, among them the root
   and the upper levels of the register tree of ``core_clk``
   (``clkbuf_0_core_clk_regs`` and its children). Their inputs still switch
-  with the clock. The views check had seen only the 17 at the bottom of those
-  branches, as nets with no load.
+  with the clock. The views check had seen only the 21 at the bottom of those
+  branches (17 tree buffers and 4 wire buffers), as drivers with no load.
 * The tree builder delays the free-running branches with chains of
   ``sg13g2_buf_8`` (``delaybuf_*``), 70 in all; 31 of them drive only the
   next buffer of their chain. A buf_8 gives about 0.09 ns at slow for about
   16 uW on the workload; ``sg13g2_dlygate4sd3_1`` gives about 0.55 ns, and
   ``sg13g2_buf_1`` about 0.1 ns, for a fraction of that.
 * With both edits the clock group of ``report_power`` fell from 6.09 to
-  5.42 mW at slow. The chains of this trial also stretch along the tree's path
+  5.42 mW at slow. The chains also stretch along the tree's path
   (the first chain runs 480 um from the ``core_clk`` port), so a delay cell
   cannot simply take the place of the whole chain: its weak output would drive
   the wire.
@@ -79,9 +79,10 @@ stopped there; a second stopped on EST-0104 when a trial cell was removed and
 another inserted without a parasitic estimate between them.
 
 Setup at the tree stage is worse than in run r20 (-0.197 against -0.013 ns
-after repair, 149 failing endpoints in the datapaths against 5): the third
-balance moved 26 gates and leaves and padded 9 more, so the repair started
-from a different set of paths. Global route repaired to -0.507 ns (r20:
+after repair, 149 failing endpoints in the datapaths against 5, counted with
+OpenSTA on both ``4_cts.odb``). The third balance moved 26 gates and leaves
+and padded 9 more ahead of the repair, which we take to be the cause; it was
+not traced further. Global route repaired to -0.507 ns (r20:
 -0.438), and the routed, extracted layout met setup by 0.121 ns before the
 ECO (r20: 0.244). The ECO met both::
 
