@@ -177,7 +177,8 @@ Open and known limits
 
 * Setup at slow is +0.121 ns, half the candidate's margin: the third branch
   balance moved some leaves, and the tree stage's repair ended further out.
-* The kit's extra DRC rules had not finished on the 1.4 layouts when these
+* The kit's extra DRC rules passed on the candidate's layout of run r20 (862
+  rules, no marker) and had not finished on the release layout when these
   notes were written.
 * The README lists the rest.
 

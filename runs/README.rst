@@ -248,6 +248,6 @@ before the clock tree. Each row has a record beside this file.
      - +0.078 (fast)
      - 0 at global route
      - 0 router violations, DRC (main rules) and LVS passed; extra rules
-       not finished
+       0 markers on r20's GDS, not finished on the release GDS
      - 658,243 um2 cells, 24.895 mW (goal 25.0 met), ``core_clk`` 2.34
        to 2.79 ns at slow

@@ -248,8 +248,14 @@ From the release run::
      - under 150 ps after the ECO's pad upsizing
      - 116 ps
 
-Not run or not finished: the kit's extra DRC rules on the release GDS and on
-the candidate's GDS were started beside these runs (one thread each, 12,700 s
-for 1.3 in run r16) and had not finished when this record was written. Setup
+The kit's extra DRC rules (``signoff run signoff/ttp_extra_rules.toml --only
+drc`` on a copy of the layout's ``final.odb``, ``final.gds`` and
+``1_synth.v``) ran on the candidate's GDS of run r20 (``310bdd68...``)::
+
+    PASS  drc          3 of 3 items passed, 13828 s
+    pass deck ran 862 KLayout rules
+
+Not finished: the same run on the release GDS, started beside the sign-off
+runs, had not ended when this record was written. Setup
 margin halved against the candidate, and the delay cells were matched at slow
 only.

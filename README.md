@@ -8,7 +8,7 @@ The picture is the placed design of release 1.4 (run r21, `make place-image`), c
 
 ## Status
 
-**Release 1.4, the 130 MHz grade: signed off.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns, against the specification's new limits. Function, register map (`INFO.REVISION` reads 1), outline, pins and their order are those of 1.3, and the layout has new base layers. Every target that sign-off and the project's scripts judge is met, the power on the sign-off workload at 24.895 mW against the goal of at most 25.0 mW. The kit's extra DRC rules had not finished on the 1.4 layout when these figures were written (Open items).
+**Release 1.4, the 130 MHz grade: signed off.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns, against the specification's new limits. Function, register map (`INFO.REVISION` reads 1), outline, pins and their order are those of 1.3, and the layout has new base layers. Every target that sign-off and the project's scripts judge is met, the power on the sign-off workload at 24.895 mW against the goal of at most 25.0 mW. The kit's extra DRC rules passed on the candidate's layout of run r20 and had not finished on the release layout when these figures were written (Open items).
 
 The release was built from a clean clone of commit 5d3c0de with an empty `build/` (`make final views`, 8 threads, 65 minutes), GDS sha256 `b59c3aebb838a55aa42d59ca54f720c955af7707a31804e5c66f6536d008c8b8`. The clone then took the commits that add its views (fedae8f), fix two of the project's own checks for delay cells on a clock tree (1ff301d, ba3c582) and add its `runs/signoff.csv` (8f05c64); none of them is an input of the flow. On that build `signoff run signoff/ttp.toml --record` wrote the record, `signoff run signoff/ttp.toml --release` then gave SIGNOFF PASS with the release bars in func, shift and capture at every corner (32 checks passed, `frozen` and `levels` had nothing to judge, all 15 planted faults caught, `record` 16 of 16), and `make signoff` ran the views, their check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan and spare checks and sign-off again, with SIGNOFF PASS again (32 passed) and every own script passing. `make revision-trial` on the same layout changed one Via2 shape and no other mask (PASS), and `make ir-feeds` and the operating window's power ran there too. The figures below come from that build (run r21) unless marked.
 
@@ -41,7 +41,7 @@ What 1.4 changed, each from a report that called for it (runs r17, r19, r20, r21
 | Size | about 32,000 cells placed | 45,164 synthesized cells, 658,243 um2 of cells | sign-off `size` |
 | Static IR drop | at most 3% per rail | 0.048% (0.58 mV) worst rail at the 200 um TopMetal2 feed at 24.9 mW; 0.061% at the operating 59.0 mW | sign-off `ir`, `power` |
 | Routing, DRC, LVS, antennas | clean, no waiver | 0 router violations, DRC (590 main rules) and LVS passed, antennas passed | sign-off |
-| Kit's extra DRC rules | clean | not finished on the 1.4 layouts, see Open items | `signoff/ttp_extra_rules.toml` |
+| Kit's extra DRC rules | clean | 862 rules, 0 markers on the candidate's GDS of run r20 (13,828 s); not finished on the release GDS, see Open items | `signoff/ttp_extra_rules.toml` |
 | Hand-off views | readable by the tools that consume them | views check 0 failed; chip-level trial PASS | `make views-check`, `make chip-trial` |
 | Release 1.3 rebuild | its sha256 | `27593929...` found again | `make release-1.3`, run r18 |
 
@@ -96,7 +96,7 @@ The project needs, on the machine:
 
 `signoff/pending` is empty. What was left out, found weak or not run:
 
-- The kit's extra DRC rules (`signoff/ttp_extra_rules.toml`, one thread, 12,700 s on the 1.3 layout in run r16) were started on the release GDS and on the candidate's GDS of run r20 beside the other runs, and had not finished when these figures were written. Sign-off's own DRC ran the main rules only, as it does for a release of this size. The density rules were not checked, and the block carries no metal fill.
+- The kit's extra DRC rules (`signoff/ttp_extra_rules.toml`, one thread) ran on the candidate's GDS of run r20 (`310bdd68...`) with 862 rules and no marker in 13,828 s. The release GDS differs from it in the clock trees, the repairs and the routing that follow, and its own run, started beside the sign-off runs, had not finished when these figures were written. Sign-off's own DRC ran the main rules only, as it does for a release of this size. The density rules were not checked, and the block carries no metal fill.
 - The power goal is met with 0.105 mW to spare. Sign-off's activity comes from a simulation without cell delays, so glitch power is left out.
 - Setup at slow is +0.121 ns, half of the candidate's +0.250 ns (run r20). The third branch balance at the tree stage moved 26 gates and leaves, the tree stage's setup repair ended at -0.197 ns against -0.013, and the routed layout kept less margin. The worst paths are the update array's product to new-basis paths.
 - The delay cells match each chain's delay at slow within 0.06 ns; at fast they were not matched, and the ECO's hold repair and `ctrl_clk` balance run on the result. The tree stage took 20 minutes, twice as long as before, most of it in the parasitic estimates of the delay-cell trials.
