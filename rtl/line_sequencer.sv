@@ -93,6 +93,8 @@ module line_sequencer #(
 
   logic        framing_error;
   logic        result_overflow;
+  logic        clear_framing_seen;
+  logic        clear_overflow_seen;
 
   logic        settings_load;
   logic        settings_clk;
@@ -329,14 +331,20 @@ module line_sequencer #(
     end
   end
 
-  // sticky status, set wins over clear
+  // Sticky status, set wins over clear. A W1C clear comes from the control clock and is high
+  // for two core edges; it acts on the first of them only, so that an event at either edge
+  // leaves the bit set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      clear_framing_seen <= 1'b0;
+      clear_overflow_seen <= 1'b0;
       framing_error <= 1'b0;
       result_overflow <= 1'b0;
     end else begin
-      framing_error <= (framing_error && !clear_framing) || line_failed || refused;
-      result_overflow <= (result_overflow && !clear_overflow) || group_lost;
+      clear_framing_seen <= clear_framing;
+      clear_overflow_seen <= clear_overflow;
+      framing_error <= (framing_error && !(clear_framing && !clear_framing_seen)) || line_failed || refused;
+      result_overflow <= (result_overflow && !(clear_overflow && !clear_overflow_seen)) || group_lost;
     end
   end
 

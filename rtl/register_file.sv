@@ -64,6 +64,8 @@ module register_file #(
   localparam logic [1:0] DECERR = 2'b11;
 
   logic        write_ready;
+  logic        write_taken;
+  logic        read_taken;
   logic        execute;
   logic        slave_idle;
   logic [13:2] address;
@@ -88,7 +90,11 @@ module register_file #(
   assign axil_bresp = response;
   assign axil_rresp = response;
 
-  // transaction phase
+  // Transaction phase. A transfer takes place only at an edge where its valids and its ready
+  // are high together: a master in reset drops its valids before the slave's own reset acts,
+  // and such a withdrawn request is neither carried out nor answered.
+  assign write_taken = write_ready && axil_awvalid && axil_wvalid;
+  assign read_taken = axil_arready && axil_arvalid;
   assign slave_idle = !(write_ready || axil_arready || execute || basis_req || axil_bvalid || axil_rvalid);
 
   always_ff @(posedge clk) begin
@@ -102,7 +108,7 @@ module register_file #(
     end else begin
       write_ready <= slave_idle && axil_awvalid && axil_wvalid;
       axil_arready <= slave_idle && axil_arvalid && !(axil_awvalid && axil_wvalid);
-      execute <= write_ready || axil_arready || (execute && basis_hit && basis_ack);
+      execute <= write_taken || read_taken || (execute && basis_hit && basis_ack);
       basis_req <= (execute && basis_hit && !basis_ack) || (basis_req && !basis_ack);
       axil_bvalid <= (basis_write && ((execute && !basis_hit) || (basis_req && basis_ack))) || (axil_bvalid && !axil_bready);
       axil_rvalid <= (!basis_write && ((execute && !basis_hit) || (basis_req && basis_ack))) || (axil_rvalid && !axil_rready);
@@ -112,7 +118,7 @@ module register_file #(
   // Address, data, strobes and direction have no reset and change only when a transaction
   // is taken, so they stay put while a basis request is up, a control reset included.
   // Register writes use the same data and strobes.
-  assign access_load = write_ready || axil_arready;
+  assign access_load = write_taken || read_taken;
 
   clock_gate u_access_gate (
     .clk(clk),
@@ -233,7 +239,7 @@ module register_file #(
     end
   end
 
-  // status clears, one cycle each
+  // Status clears, one control cycle each (two core edges); the core acts on the first edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_framing <= 1'b0;
