@@ -160,12 +160,12 @@ balance the block's clock pins with that delay (see the integration notes). The 
      - in
      - 1
      -
-     - 117 MHz (8.547 ns), 25 MHz in shift
+     - 130 MHz (7.692 ns), 25 MHz in shift
    * - ``ctrl_clk``
      - in
      - 1
      -
-     - 58.5 MHz (17.094 ns), ``core_clk`` divided by two, 25 MHz in shift
+     - 65 MHz (15.384 ns), ``core_clk`` divided by two, 25 MHz in shift
    * - ``core_rst_n``
      - in
      - 1
@@ -198,9 +198,9 @@ balance the block's clock pins with that delay (see the integration notes). The 
      - shift only
 
 Buses are placed with their top bit at the west end. Every output is driven straight
-from a flop. After a reset every valid and ready output is low, and
-``res_tlast``, ``axil_bresp`` and ``axil_rresp`` are 0. ``res_tdata`` and
-``axil_rdata`` are defined only while their valid is high. The scan chains
+from a flop. After a reset every valid and ready output is low and
+``res_tlast`` is 0. ``res_tdata``, ``axil_rdata``, ``axil_bresp`` and
+``axil_rresp`` are defined only while their valid is high. The scan chains
 and their clocks are given in the specification (Scan).
 
 
@@ -280,13 +280,15 @@ Flush and idle
 Between passes the core watches ``ENABLE`` in every cycle. When it is clear
 and a line is stored, the core starts a flush, a pass with no arriving line
 that reconstructs and reports the stored line. The flush starts at least 520
-cycles after the previous pass's start edge. Its exact start cycle is not part
-of the interface. After a flush no line is stored.
+cycles after the previous pass's start edge, and within 2 cycles once
+``ENABLE`` is clear, a line is stored and those 520 cycles have passed. After
+a flush no line is stored.
 
 ``STATUS.IDLE`` is high when no pass and no drain are running and no line is
-stored. The drain of a pass lasts from its last address until its group has
-been written to the FIFO or dropped and its basis writes are done. Its exact
-last cycle is not part of the interface.
+stored. A pass runs from its start edge S to S + 520. The drain of a pass
+lasts from its last address until its group has been written to the FIFO or
+dropped and its basis writes are done. Its exact last cycle is not part of the
+interface.
 
 Coefficient latency
 -------------------
@@ -328,10 +330,12 @@ The values are defined in the specification (Number formats). The edge lies in
 
 ``res_tvalid`` stays high until ``res_tready`` is seen, and ``res_tdata`` and
 ``res_tlast`` do not change while ``res_tvalid`` is high and ``res_tready``
-low. The FIFO holds 16 words. A group is written only whole. If fewer than 4
-entries are free in the cycle in which the group is ready, the whole group is
-dropped, ``GROUPS_LOST`` counts it and ``RESULT_OVERFLOW`` is set. A word
-leaving in that same cycle does not make room.
+low. The FIFO holds 16 words, counting the one on ``res_tdata``. A group is
+written only whole. A group is ready in the cycle that ends at edge S + 528 of
+the pass that reconstructs its line. If fewer than 4 entries are free in the
+cycle in which the group is ready, the whole group is dropped,
+``GROUPS_LOST`` counts it and ``RESULT_OVERFLOW`` is set. A word leaving in
+that same cycle does not make room.
 
 
 Registers
@@ -465,8 +469,14 @@ after the response of the current one has been accepted.
   as the master keeps a whole write pending each time the slave is free.
   With only ``axil_awvalid`` high (no ``axil_wvalid``), the read goes first.
 * ``axil_bvalid`` and ``axil_rvalid`` stay high until ``axil_bready`` and
-  ``axil_rready`` are seen. The number of cycles from the address handshake
-  to the response is not fixed.
+  ``axil_rready`` are seen. A register access is answered one ``ctrl_clk``
+  cycle after its address handshake, and a basis access three cycles after it
+  (two when it is refused). Each core cycle with a ``px_sol`` at the pins can
+  delay a basis access by one more cycle, and a core reset holds it until the
+  reset ends.
+* A request is taken only at an edge where its valids and ready are high
+  together. A request whose valids fall before that edge, as in the master's
+  reset, is neither carried out nor answered.
 
 Responses are OKAY (2'b00), SLVERR (2'b10) and DECERR (2'b11).
 
@@ -552,7 +562,9 @@ Status and counters
 
 The sticky bits (``FRAMING_ERROR``, ``RESULT_OVERFLOW`` and ``BASIS_REFUSED``)
 are cleared only by a W1C write or a core reset. The counters wrap at 2^16 and
-are cleared only by a core reset.
+are cleared only by a core reset. The counters, ``FRAMING_ERROR`` and
+``RESULT_OVERFLOW`` change at the edge after the one that registers their
+event. For a dropped group that is the edge ending its ready cycle.
 
 
 Resets
@@ -564,8 +576,8 @@ that samples it high again. The domain's flops take their reset values at
 every edge from P + 2 to Q + 1, and Q + 2 is the first edge of normal
 operation. The pin may change at any time, asynchronously to the clock.
 
-A reset must be held for at least 4 cycles of its own clock (34.2 ns for
-``core_rst_n``, 68.4 ns for ``ctrl_rst_n``). Both resets may be asserted and
+A reset must be held for at least 4 cycles of its own clock (30.8 ns for
+``core_rst_n``, 61.5 ns for ``ctrl_rst_n``). Both resets may be asserted and
 released in any order and at any time relative to each other, each held for
 its own minimum.
 
@@ -585,7 +597,8 @@ notes).
      - Clears
      - Keeps
    * - core alone
-     - the line in flight, the stored line, the pass pipeline and any
+     - the line in flight, the stored line, the pass pipeline and its
+       520-cycle spacing (a ``px_sol`` registered at Q + 2 is accepted), any
        pending flush, the FIFO (a group can be cut short before
        ``res_tlast``), the counters, the sticky bits (``STATUS`` reads
        0x1), the line number, the acknowledge of a basis access
@@ -666,7 +679,9 @@ Where requests meet
      - No flush. The stored line is reconstructed by the next accepted pass.
    * - W1C clear of a sticky bit in the same cycle as the core sets it
      - The bit stays set. This holds at either of the two core edges of the
-       ``ctrl_clk`` cycle in which the clear reaches the core.
+       ``ctrl_clk`` cycle in which the clear reaches the core. The extra
+       testbench ``ttp_meet_tb`` checks both edges for ``FRAMING_ERROR`` and
+       ``RESULT_OVERFLOW`` from the pins.
    * - W1C clear of ``BASIS_REFUSED`` and a refused basis access
      - They cannot meet at the pins. The clear takes effect at the edge that
        raises its write response, and a refusal at the edge that raises the
