@@ -129,6 +129,20 @@ name = "late_pass_rate"
 patch = "tests/faults/late_pass_rate.patch"
 fails = "bench"
 
+# The core clears a sticky bit at both core edges of a STATUS clear pulse, so an event at the
+# first edge is lost; the extra bench ttp_meet_tb must fail
+[[fault]]
+name = "clear_on_both_edges"
+patch = "tests/faults/clear_on_both_edges.patch"
+fails = "coverage:run"
+
+# The AXI4-Lite slave takes a transfer without its valids, so a request withdrawn in the
+# master's reset is carried out and answered; the extra bench ttp_meet_tb must fail
+[[fault]]
+name = "withdrawn_transfer_taken"
+patch = "tests/faults/withdrawn_transfer_taken.patch"
+fails = "coverage:run"
+
 [[fault]]
 name = "pass_spacing_521"
 patch = "tests/faults/pass_spacing_521.patch"
@@ -224,6 +238,15 @@ needs = ["build/flow/final.def"]
 top = "ttp_tb"
 files = ["tb/ttp_tb_pkg.sv", "tb/ttp_coefficient_probe.sv", "tb/ttp_refusal_probe.sv", "tb/ttp_scoreboard.sv", "tb/ttp_tb.sv"]
 plusargs = ["+test=workload", "+test=vectors +case=sustained", "+test=vectors +case=spaced", "+test=vectors +case=rounding", "+test=framing", "+test=backpressure", "+test=registers", "+test=flush", "+test=settings", "+test=resets", "+test=random +seed=1", "+test=random +seed=2"]
+
+# Pin-level cases that turn on the exact edge where two requests meet: a W1C clear of
+# FRAMING_ERROR or RESULT_OVERFLOW answered at the edge of its event and at the edges beside
+# it, and AXI4-Lite requests that the master withdraws in its own reset before the slave's
+# reset acts, which get no response and change nothing.
+[[extra_bench]]
+top = "ttp_meet_tb"
+files = ["tb/ttp_tb_pkg.sv", "tb/ttp_meet_tb.sv"]
+plusargs = ["+test=clear_framing", "+test=clear_overflow", "+test=withdrawn"]
 
 # Committed hand-off views, rebuilt by make views
 [[rebuilt]]
