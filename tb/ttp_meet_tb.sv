@@ -1,14 +1,8 @@
-// Pin-level bench of three cases of the interface specification (Where requests meet, Resets)
-// that depend on the exact edge at which two requests meet:
-//   +test=clear_framing   a W1C clear of FRAMING_ERROR whose write response rises at the edge
-//                         that registers a refused px_sol, and its neighbours
-//   +test=clear_overflow  a W1C clear of RESULT_OVERFLOW whose write response rises at the
-//                         edge that ends the ready cycle of a dropped group, and its neighbours
-//   +test=withdrawn       AXI4-Lite requests that the master withdraws in its own reset, with
-//                         ctrl_rst_n, after the slave's ready rose: none is carried out or answered
-// The basis is left as it powers up: the sticky bits, the counters and the handshakes do not
-// depend on it. Every case states the edge it aims at and fails if the design's response comes
-// at another edge, so a case cannot pass by missing its target.
+// Pin-level testbench of requests that meet at one edge (sticky clears, withdrawn transfers)
+//
+// Every case aims at a stated edge and fails if the design answers at another one, so it
+// cannot pass by missing its target. The basis is left as it powers up, because the sticky
+// bits, the counters and the handshakes do not depend on it.
 
 module ttp_meet_tb;
   import ttp_tb_pkg::*;
