@@ -6,7 +6,7 @@ PYTHON ?= python3
 # FLOW_OUT can name a saved run (make throughput FLOW_OUT=build/r03). A missing netlist fails.
 CHECKS_NETLIST = $(FLOW_OUT)/final.v
 
-.PHONY: operating-window operating-power ir-feeds clock-report latency latency-rtl latency-netlist throughput throughput-rtl throughput-netlist fourstate scan-shift spare-check
+.PHONY: meet-rtl operating-window operating-power ir-feeds clock-report latency latency-rtl latency-netlist throughput throughput-rtl throughput-netlist fourstate scan-shift spare-check
 
 # Coefficient latency on the RTL and the routed netlist
 latency: latency-rtl latency-netlist
@@ -16,6 +16,10 @@ latency-rtl:
 
 latency-netlist:
 	$(PYTHON) scripts/coef_latency.py --netlist $(CHECKS_NETLIST) --out build/checks/latency/netlist
+
+# Requests that meet at one edge, on the RTL
+meet-rtl:
+	$(PYTHON) scripts/meet_bench.py --out build/checks/meet
 
 # Sustained line rate on the RTL and the routed netlist
 throughput: throughput-rtl throughput-netlist

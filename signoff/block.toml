@@ -130,18 +130,20 @@ patch = "tests/faults/late_pass_rate.patch"
 fails = "bench"
 
 # The core clears a sticky bit at both core edges of a STATUS clear pulse, so an event at the
-# first edge is lost; the extra bench ttp_meet_tb must fail
+# first edge is lost; ttp_meet_tb, run by make meet-rtl, must fail
 [[fault]]
 name = "clear_on_both_edges"
 patch = "tests/faults/clear_on_both_edges.patch"
-fails = "coverage:run"
+command = "make meet-rtl"
+says = "MEET FAIL: clear_framing"
 
 # The AXI4-Lite slave takes a transfer without its valids, so a request withdrawn in the
-# master's reset is carried out and answered; the extra bench ttp_meet_tb must fail
+# master's reset is carried out and answered; ttp_meet_tb, run by make meet-rtl, must fail
 [[fault]]
 name = "withdrawn_transfer_taken"
 patch = "tests/faults/withdrawn_transfer_taken.patch"
-fails = "coverage:run"
+command = "make meet-rtl"
+says = "MEET FAIL: withdrawn"
 
 [[fault]]
 name = "pass_spacing_521"

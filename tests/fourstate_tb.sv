@@ -121,9 +121,11 @@ module fourstate_tb;
     axil_wvalid = 1;
     for (int n = 0; n < 8; n++) begin
       @(posedge ctrl_clk);
+      #1;
       if (axil_awready === 1'b1 && axil_wready === 1'b1)
         break;
     end
+    @(posedge ctrl_clk);
     #1;
     axil_awvalid = 0;
     axil_wvalid = 0;
@@ -133,9 +135,11 @@ module fourstate_tb;
     axil_arvalid = 1;
     for (int n = 0; n < 8; n++) begin
       @(posedge ctrl_clk);
+      #1;
       if (axil_arready === 1'b1)
         break;
     end
+    @(posedge ctrl_clk);
     #1;
     axil_arvalid = 0;
     repeat (8) @(posedge ctrl_clk);

@@ -113,11 +113,21 @@ module latency_tb;
     axil_wdata = data;
     axil_wstrb = 4'hF;
     axil_wvalid = 1;
-    do @(posedge ctrl_clk); while (!(axil_awready && axil_wready));
+
+    // Ready is read after the edge that raised it, as a netlist may show it at that edge
+    // already, and the valids stay up through the next edge, the handshake.
+    do begin
+      @(posedge ctrl_clk);
+      #1;
+    end while (!(axil_awready && axil_wready));
+    @(posedge ctrl_clk);
     #1;
     axil_awvalid = 0;
     axil_wvalid = 0;
-    do @(posedge ctrl_clk); while (!axil_bvalid);
+    while (!axil_bvalid) begin
+      @(posedge ctrl_clk);
+      #1;
+    end
     if (axil_bresp != 2'b00)
       fail($sformatf("write of %h to %h answered %b", data, address, axil_bresp));
   endtask
