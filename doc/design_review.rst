@@ -672,7 +672,10 @@ others are lesser. Release 1.4 takes up all five. On the 1.4 release build
 S3), and the integration notes carry tables from that build (S5). The layout
 holds 376 hold buffers against 1.3's 404; the release candidate of run r20,
 with the same balance but the dead branches and buffer chains still in its
-trees, held 440.
+trees, held 440. The new layout of release 1.4.1 (run r22) has the same tree
+stage but misses S1's target, with a spread of 0.678 ns at slow from three
+leaves of 18 registers (release notes, Release 1.4.1), and holds 333 hold
+buffers.
 
 .. list-table::
    :header-rows: 1
@@ -747,7 +750,8 @@ b2d9e48. On the release build (run r21) setup at slow is +0.121 ns, the
 The power goal of G2 is met at 24.895 mW: the candidate of run r20 missed it
 at 25.585 mW, and the clock tree stage of run r21 removed the tree buffers
 that the branch balance had left without a load and put delay cells in place
-of the tree builder's buffer chains.
+of the tree builder's buffer chains. On the layout of release 1.4.1 (run r22)
+setup at slow is +0.007 ns and the workload draws 24.821 mW.
 
 .. list-table::
    :header-rows: 1

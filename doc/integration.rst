@@ -14,96 +14,130 @@ them.
 The corners named below are slow (1.08 V, 125 C, maximum RC), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Timing includes 5% OCV.
 
-The figures of these notes come from run r21, the release 1.4 build. It is
-a clean clone of commit 5d3c0de with the views of commit fedae8f, whose GDS
-has the sha256
-``b59c3aebb838a55aa42d59ca54f720c955af7707a31804e5c66f6536d008c8b8``.
-A table that gives another release names it. On that build the own scripts
-ran first with ``make -k``. The views check failed there only because
-``runs/signoff.csv`` still held run r20's record (see How the views are
-checked), and the spare check lost the clock trees at their new delay cells
-(see Spare cells). ``signoff run signoff/ttp.toml --record`` then wrote the
-record of run r21. Its own verdict was SIGNOFF FAIL, because the planted-fault
-check runs those two checks clean first. With that record and the spare
-check's fix of commit ba3c582, ``make signoff`` on the same build gave
-SIGNOFF PASS: 32 checks passed, among them every timing, power, IR, DRC, LVS
-and planted-fault check, and the power goal is met at 24.89 mW against
-25.0 mW. ``signoff run signoff/ttp.toml --release`` on the same build also
-gave SIGNOFF PASS with 32 checks. Neither ran the kit's extra DRC rules.
-``make clock-report``, ``make ir-feeds`` and the operating window's power and
-IR ran on the same build.
+The figures of these notes come from run r22, the release 1.4.1 build. It is
+a clean clone of commit 245aab1 built with an empty ``build/`` (``make final
+views``), whose GDS has the sha256
+``9b111ce4282303c5c44f25ef5a7fdd249d2d4742a89d5bca13ce87e9cf75ffd4``.
+A working build of the same flow inputs gave the same GDS. A table that gives
+another release names it. The clone then took the commits up to 5fdb394,
+which fix two of the own checks and add the views and ``runs/signoff.csv`` of
+this layout. None of them is an input of the flow.
+``signoff run signoff/ttp.toml --record`` wrote the record of run r22, and
+``signoff run signoff/ttp.toml --release`` on the clean clone's build gave
+SIGNOFF PASS with 32 checks passed. ``make signoff`` on the working build ran
+the views, their check, the chip-level trial and the own scripts, all of which
+passed, and then
+sign-off, which gave SIGNOFF PASS with 32 checks passed (``frozen`` and
+``levels`` not applicable). The power goal is met there at 24.821 mW against
+25.0 mW. Sign-off leaves the kit's extra DRC rules out for a block of this
+size, and their own run on this GDS had not finished when these notes were
+written. ``make clock-report``,
+``make ir-feeds`` and the operating window's power and IR ran on the working
+build.
 
-Release 1.4
-===========
+Release 1.4.1
+=============
 
-Release 1.4 is a 130 MHz grade of the block, a new layout with new base
-layers. For the chip it has the outline, pins, pin order, supply straps and
-function of release 1.3, so the floorplan and routing around it do not
-change. The register map is that of 1.3, and ``INFO`` still reads
-0x0000_0013. What does change for the chip:
+Release 1.4.1 mends two faults of release 1.4 in the RTL, and its layout is a
+new run of the same flow from synthesis. For the chip, the outline, pins, pin
+order, supply straps, register map and function otherwise are those of 1.4,
+and ``INFO`` still reads 0x0000_0013. The two mends are:
+
+* A W1C clear of ``STATUS.FRAMING_ERROR`` or ``STATUS.RESULT_OVERFLOW`` now
+  acts on the first of the two core edges of the clear pulse, so an event at
+  either edge leaves the bit set (interface specification, Where requests
+  meet).
+* The AXI4-Lite slave takes a request only with its valids high at the
+  handshake edge. A request that the master withdraws in its own reset is
+  neither carried out nor answered.
+
+What changes for the chip against 1.4:
+
+* A mask set. The layout is new, so a chip that holds 1.4 or an earlier block
+  needs every mask again.
+* Timing models and abstract. The Liberty models, the parasitics and the
+  abstract LEF were written again from the new layout. Every pin shape and
+  strap is that of 1.4. Only the Metal2 wire that each pin carries into the
+  block follows the new routing (Hand-off views).
+* Figures. Power, clock arrivals, slacks and IR drop are those of the new
+  layout, as measured in run r22 and given below. The spread of ``core_clk``
+  at the registers is 0.678 ns at slow, so the 0.5 ns target that 1.4 met is
+  not met in 1.4.1 (Insertion delay).
+
+What 1.4 changed from 1.3 still holds:
 
 * Clocks. ``core_clk`` runs at 130 MHz and ``ctrl_clk`` at 65 MHz (Clocks).
   The external delays at the ports are those of 1.3, so the chip's part of
   each port budget stays the same and the block keeps less inside (Port
   budgets).
-* Power. The block draws 24.89 mW on the sign-off workload (22.25 mW in 1.3
-  at 117 MHz) and 59.02 mW while the line stream runs (52.34 mW in 1.3). The
-  second figure is the one for the chip's power budget while the detector
-  takes data. It is sign-off's power over the window of the workload run from
-  the first line's first beat to the last word of the last result group
-  (``signoff/ttp_operating.toml``, 142.09 to 242.22 us). Outside that window,
-  with the stream idle and only register traffic, the block draws about
-  2.0 mW, the workload's energy less the window's over the remaining 149 us
-  (about 2.1 mW in 1.3).
-* Clock arrivals. The gated and free branches of ``core_clk`` are balanced
-  to one mean, so the spread at the registers is about half that of 1.3, and
-  the SRAM clocks run about 1.1 ns ahead of the registers at slow (Insertion
-  delay). The chip balances to the mean arrival, as before.
-* Timing models and abstract. The Liberty models were rewritten. The
-  abstract LEF was rewritten as well, because each pin carries its own Metal2
-  wire of the new routing, but every pin shape and strap is that of 1.3.
-* A mask set. A chip that holds an earlier block needs every mask again.
+* Power. The block draws 24.82 mW on the sign-off workload (24.89 mW in 1.4,
+  22.25 mW in 1.3 at 117 MHz) and 58.88 mW while the line stream runs
+  (59.02 mW in 1.4, 52.34 mW in 1.3). The second figure is the one for the
+  chip's power budget while the detector takes data. It is sign-off's power
+  over the window of the workload run from the first line's first beat to the
+  last word of the last result group (``signoff/ttp_operating.toml``, 142.09
+  to 242.22 us, the same window as in 1.4). Outside that window, with the
+  stream idle and only register traffic, the block draws about 2.0 mW, the
+  workload's energy less the window's over the remaining 149 us (about
+  2.0 mW in 1.4 and 2.1 mW in 1.3).
+* Clock arrivals. The clock tree stage balances the gated and free branches
+  of ``core_clk`` to one mean, and the SRAM clocks run about 1.2 ns ahead of
+  the registers at slow (Insertion delay). The chip balances to the mean
+  arrival, as before.
 
 The table gives sign-off's power by group at the typical corner, for 1.3 from
-run r18 (``make release-1.3``, each release on its own workload and window)
-and for 1.4 from run r21. The 1.4 workload figures are those of ``make
-signoff`` above, and the ``--record`` and ``--release`` runs gave the same.
-The operating figures are ``signoff run signoff/ttp_operating.toml --only
-power,ir`` on the same build.
+run r18 (``make release-1.3``), for 1.4 from run r21 and for 1.4.1 from run
+r22, each release on its own workload and window. The 1.4.1 workload figures
+are those of ``make signoff`` above, split into groups by ``make
+power-table``, and the ``--record`` run gave the same 24.821 mW. The 1.4.1
+operating figures are ``signoff run signoff/ttp_operating.toml --only power``
+on the same build.
 
-.. list-table:: Power by group, mW (sign-off, typical corner, runs r18 and r21)
+.. list-table:: Power by group, mW (sign-off, typical corner, runs r18, r21 and r22)
    :header-rows: 1
 
    * - Group
      - Workload 1.3
      - Workload 1.4
+     - Workload 1.4.1
      - Operating 1.3
      - Operating 1.4
+     - Operating 1.4.1
    * - clock trees and gates
      - 3.89
      - 4.34
+     - 4.28
      - 6.99
      - 8.21
+     - 8.14
    * - flip-flops
      - 5.35
      - 6.45
+     - 6.46
      - 11.63
      - 14.13
+     - 14.10
    * - logic
      - 3.30
      - 3.32
+     - 3.31
      - 7.84
      - 7.91
+     - 7.87
    * - SRAMs
      - 9.70
      - 10.78
+     - 10.78
      - 25.88
      - 28.77
+     - 28.76
    * - total
      - 22.25
      - 24.89
+     - 24.82
      - 52.34
      - 59.02
+     - 58.88
 
 
 Clocks
@@ -119,12 +153,13 @@ The rising edges of the two clocks must reach the block's clock pins within
 0.2 ns of each other at every corner. The constraints add this 0.2 ns to the
 uncertainty of the paths between the clocks and allow nothing more. A larger
 offset shows up first as hold violations on short paths from one domain to the
-other. Inside the block ``ctrl_clk`` is balanced to ``core_clk`` (Insertion delay).
+other. Inside the block ``ctrl_clk`` is balanced to ``core_clk`` (Insertion
+delay).
 
 Insertion delay
 ---------------
 
-Both clock trees are deep (about 0.9 to 2.8 ns at the registers, depending
+Both clock trees are deep (about 0.9 to 2.9 ns at the registers, depending
 on the corner). The chip's clock tree must treat each clock pin of the block
 as a sink with the block's mean register arrival as its insertion delay, so
 that the block's registers see a clock edge at the same time as the
@@ -132,20 +167,22 @@ backbone's registers. The port budgets count from that edge. If the chip
 balances only to the pins, the backbone's short paths into the block will fail
 hold by about the insertion delay.
 
-The table is ``make clock-report`` on the layout of run r21, on the extracted
+The table is ``make clock-report`` on the layout of run r22, on the extracted
 parasitics scaled per corner as in sign-off. The register rows count the
-registers only, and the 3,280 registers of ``core_clk`` include the 110 spare
-flip-flops. The eight SRAM clock pins are fed early on purpose, about 1.1 ns
-ahead of the registers at slow (0.70 ns at typical, 0.45 ns at fast), to give
+registers only, and the 3,282 registers of ``core_clk`` include the 110 spare
+flip-flops. The eight SRAM clock pins are fed early on purpose, about 1.2 ns
+ahead of the registers at slow (0.73 ns at typical, 0.47 ns at fast), to give
 the SRAM reads time within the 7.692 ns period. They need nothing from the
-chip. The spread of ``core_clk`` at slow is 0.45 ns (1.0 ns in 1.3), because
-the clock tree stage now balances the registers behind clock gates to the same
-mean as the free ones. The registers on port paths stay within sign-off's
-bound of 0.5 ns from the mean, so the port budgets hold. At slow, sign-off's
-``clocks`` check found the 157 port registers of ``core_clk`` within 0.163 ns
-of the mean and the 87 of ``ctrl_clk`` within 0.064 ns.
+chip.
 
-.. list-table:: Clock arrival, run r21 (release 1.4, ``make clock-report``, ns)
+The spread of ``core_clk`` at slow is 0.678 ns (2.194 to 2.872 ns), so the
+target of 0.5 ns is not met in this release. Release 1.4 met it with 0.451 ns
+(1.0 ns in 1.3). The registers on port paths stay within sign-off's bound of
+0.5 ns from the mean, so the port budgets hold. At slow, sign-off's ``clocks``
+check found the 155 port registers of ``core_clk`` within 0.401 ns of the mean
+and the 88 of ``ctrl_clk`` within 0.063 ns.
+
+.. list-table:: Clock arrival, run r22 (release 1.4.1, ``make clock-report``, ns)
    :header-rows: 1
 
    * - Corner
@@ -158,77 +195,77 @@ of the mean and the 87 of ``ctrl_clk`` within 0.064 ns.
    * - slow
      - ``core_clk``
      - registers
-     - 3,280
-     - 2.339
-     - 2.609
-     - 2.790
+     - 3,282
+     - 2.194
+     - 2.470
+     - 2.872
    * - slow
      - ``core_clk``
      - SRAM clock pins
      - 8
+     - 0.993
      - 1.281
-     - 1.464
-     - 1.599
+     - 1.439
    * - slow
      - ``ctrl_clk``
      - registers
      - 142
-     - 2.516
-     - 2.581
-     - 2.597
+     - 2.396
+     - 2.460
+     - 2.494
    * - typical
      - ``core_clk``
      - registers
-     - 3,280
-     - 1.416
-     - 1.600
-     - 1.709
+     - 3,282
+     - 1.334
+     - 1.521
+     - 1.739
    * - typical
      - ``core_clk``
      - SRAM clock pins
      - 8
-     - 0.806
-     - 0.902
-     - 0.971
+     - 0.637
+     - 0.793
+     - 0.875
    * - typical
      - ``ctrl_clk``
      - registers
      - 142
-     - 1.559
-     - 1.603
-     - 1.616
+     - 1.484
+     - 1.527
+     - 1.551
    * - fast
      - ``core_clk``
      - registers
-     - 3,280
-     - 0.902
-     - 1.036
-     - 1.111
+     - 3,282
+     - 0.865
+     - 0.991
+     - 1.110
    * - fast
      - ``core_clk``
      - SRAM clock pins
      - 8
-     - 0.543
-     - 0.591
-     - 0.625
+     - 0.438
+     - 0.522
+     - 0.561
    * - fast
      - ``ctrl_clk``
      - registers
      - 142
-     - 1.052
-     - 1.078
-     - 1.087
+     - 1.001
+     - 1.026
+     - 1.043
 
 The mean register arrival of ``core_clk`` minus that of ``ctrl_clk`` is
-0.027 ns at slow, -0.003 ns at typical and -0.042 ns at fast, so the offset at
+0.010 ns at slow, -0.006 ns at typical and -0.035 ns at fast, so the offset at
 the pins is in effect the offset at the registers. The trees hold 3
-``sg13g2_buf_16``, 427 ``sg13g2_buf_8``, 423 ``sg13g2_buf_4``, 47
-``sg13g2_buf_2`` and 7 ``sg13g2_buf_1`` on ``core_clk`` and 37
-``sg13g2_buf_8``, 13 ``sg13g2_buf_4`` and one ``sg13g2_buf_1`` on
+``sg13g2_buf_16``, 425 ``sg13g2_buf_8``, 420 ``sg13g2_buf_4``, 42
+``sg13g2_buf_2`` and 4 ``sg13g2_buf_1`` on ``core_clk`` and 37
+``sg13g2_buf_8``, 12 ``sg13g2_buf_4`` and one ``sg13g2_buf_1`` on
 ``ctrl_clk``, with 20 clock gates (17 and 3). ``core_clk`` also holds five
-delay cells (one ``sg13g2_dlygate4sd1_1``, three ``sg13g2_dlygate4sd2_1`` and
-one ``sg13g2_dlygate4sd3_1``). The layout holds 376 hold buffers: 195 from
-the clock tree stage, 61 from the global route and 120 from the ECO.
+delay cells (one ``sg13g2_dlygate4sd1_1``, two ``sg13g2_dlygate4sd2_1`` and
+two ``sg13g2_dlygate4sd3_1``). The layout holds 333 hold buffers: 178 from
+the clock tree stage, 102 from the global route and 53 from the ECO.
 
 The Liberty models carry the insertion delay of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for the chip's clock
@@ -285,7 +322,7 @@ external delays are those of release 1.3. At 130 MHz the block keeps the
 rest of the period less the uncertainty, which is the last column and is
 derived in the specification (Budgets).
 
-.. list-table:: Functional mode at 130 MHz, release 1.4 constraints
+.. list-table:: Functional mode at 130 MHz, constraints of releases 1.4 and 1.4.1
    :header-rows: 1
 
    * - Ports
@@ -344,16 +381,15 @@ derived in the specification (Budgets).
      - 7.692
      - 7.19
 
-Sign-off of run r21 met every port at every corner. Its slack items name the
+Sign-off of run r22 met every port at every corner. Its slack items name the
 worst output path of each corner and the worst path overall, but give no
-separate item for inputs. At slow the worst output setup slack is 1.147 ns
-(``scan_out[6]``) and the worst output hold slack 0.366 ns
-(``res_tdata[15]``). The output hold slack falls to 0.234 ns at typical on the
-same port and to 0.144 ns at fast, where the worst is ``axil_rdata[20]``. The
-worst setup path of the block starts at an input only at typical and fast
-(``res_tready``, 1.773 and 2.486 ns). At slow it lies inside the block
-(0.121 ns). Slacks of the pixel and AXI4-Lite inputs on their own are not in
-the sign-off report, and we give none here.
+separate item for inputs. At slow the worst output setup slack is 0.971 ns
+(``scan_out[6]``) and the worst output hold slack 0.387 ns (``res_tdata[0]``).
+The output hold slack falls to 0.225 ns at typical and to 0.129 ns at fast, on
+the same port. The worst setup path of the block starts at an input only at
+typical and fast (``res_tready``, 1.788 and 2.473 ns). At slow it lies inside
+the block (0.007 ns). Slacks of the pixel and AXI4-Lite inputs on their own
+are not in the sign-off report, and we give none here.
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode. The
 functional constraints hold them there by case analysis and still give the
@@ -370,7 +406,7 @@ north to south over the whole height of the die, with VDD and VSS alternating
 The block uses nothing on TopMetal2, so the chip's grid is free to run across
 it.
 
-.. list-table:: TopMetal1 supply straps, abstract LEF of run r21, unchanged since release 1.1 (x of the strap centre)
+.. list-table:: TopMetal1 supply straps, abstract LEF of run r22, unchanged since release 1.1 (x of the strap centre)
    :header-rows: 1
 
    * - Net
@@ -397,40 +433,41 @@ That gives 7 VDD rows and 6 VSS rows, or 168 VDD and 150 VSS feed points, and
 sign-off's IR check feeds the block at exactly these points. A finer grid can
 only help. A coarser one must be checked again, because the drop grows with
 the pitch, as the table shows. Each row is sign-off's ``ir`` check alone on the
-build of run r21 (GDS ``b59c3aeb...``), run by ``make ir-feeds`` with that
+build of run r22 (GDS ``9b111ce4...``), run by ``make ir-feeds`` with that
 feed and the power of the sign-off workload. The 600 um grid puts VDD at
 150 um and VSS at 450 um above the south edge (48 and 50 feed points).
 
-.. list-table:: Static IR drop with different feeds, run r21 (``make ir-feeds``, sign-off workload, release 1.3 in brackets)
+.. list-table:: Static IR drop with different feeds, run r22 (``make ir-feeds``, sign-off workload, release 1.4 from run r21 in brackets)
    :header-rows: 1
 
    * - Feed
      - VDD
      - VSS
    * - TopMetal2 crossings, each net every 200 um
-     - 0.040% (0.478 mV) [0.033%]
-     - 0.048% (0.575 mV) [0.033%]
+     - 0.038% (0.458 mV) [0.040%]
+     - 0.051% (0.615 mV) [0.048%]
    * - every strap fed along its whole length
-     - 0.040% (0.478 mV) [0.031%]
-     - 0.045% (0.536 mV) [0.033%]
+     - 0.035% (0.424 mV) [0.040%]
+     - 0.048% (0.576 mV) [0.045%]
    * - TopMetal2 crossings, each net every 600 um
-     - 0.062% (0.748 mV) [0.055%]
-     - 0.071% (0.847 mV) [0.045%]
+     - 0.063% (0.757 mV) [0.062%]
+     - 0.074% (0.889 mV) [0.071%]
 
-The drop grew from 1.3 because the block draws more at 130 MHz (24.9 mW
-against 22.2 mW on the sign-off workload). The worst points are delay buffers
-of ``core_clk`` and, for VDD with the 600 um feed, the basis 0 SRAM.
+The block draws about the same as 1.4 on the sign-off workload (24.82 mW
+against 24.89 mW), and every drop is within 0.005 percentage points of 1.4's.
+The worst points are delay buffers of ``core_clk`` and, for VDD with the
+600 um feed, the basis 0 SRAM.
 
 The static IR budget is 3% per rail (36 mV at 1.2 V). The block's part, from
 its TopMetal1 straps down to the cells with the 200 um feed above, is given
 for two loads. Sign-off's ``ir`` check takes the power of the whole workload
-run (24.9 mW), which is the first row of the table. While the line stream runs
-the block draws 59.0 mW (Release 1.4), and the ``ir`` check of the operating
-run, at the same 200 um feed, gives the larger drop. The chip must allow for
-the operating figure, and what is left of the 3% is its share for its grid
-down to the block's straps.
+run (24.8 mW), which is the first row of the table. While the line stream runs
+the block draws 58.9 mW (Release 1.4.1), and the ``ir`` check of the operating
+configuration gives the drop at that power with the same 200 um feed. The
+chip must allow for the operating figure, and what is left of the 3% is its
+share for its grid down to the block's straps.
 
-.. list-table:: Static IR drop at the 200 um feed, run r21
+.. list-table:: Static IR drop at the 200 um feed, run r22
    :header-rows: 1
 
    * - Load
@@ -438,18 +475,18 @@ down to the block's straps.
      - VDD
      - VSS
    * - sign-off workload (``make signoff``)
-     - 24.89
-     - 0.040% (0.478 mV)
-     - 0.048% (0.575 mV)
-   * - line stream (``signoff run signoff/ttp_operating.toml --only power,ir``)
-     - 59.02
-     - 0.051% (0.610 mV)
-     - 0.061% (0.737 mV)
+     - 24.82
+     - 0.038% (0.458 mV)
+     - 0.051% (0.615 mV)
+   * - line stream (``signoff/ttp_operating.toml``)
+     - 58.88
+     - 0.049% (0.589 mV)
+     - 0.062% (0.749 mV)
 
-In both the worst point is a delay buffer of ``core_clk``. For VSS it is
-``delaybuf_46_core_clk`` in both, and for VDD ``delaybuf_48_core_clk`` on the
-workload and ``delaybuf_17_core_clk`` while the line stream runs. The other
-two feeds were run with the workload's power only.
+With both loads the worst point of each rail is a delay buffer of
+``core_clk``, ``delaybuf_41_core_clk`` for VSS and ``delaybuf_16_core_clk``
+for VDD. The line stream's figures are ``signoff run
+signoff/ttp_operating.toml --only power,ir`` on the working build. The other two feeds were run with the workload's power only.
 
 
 Placement and keep-outs
@@ -464,26 +501,26 @@ and on Metal3 the obstruction also leaves 0.775 um around each signal pin for
 a via. On TopMetal1 the 49 supply straps stand in 1.64 um gaps of the
 obstruction. The 9.6 um strips at the west and east ends of the die are not
 obstructed and hold no metal. Only the wells at the row ends reach 0.24 um into
-them. These figures come from the abstract LEF of run r21 and its check
+them. These figures come from the abstract LEF of run r22 and its check
 against ``final.gds`` (see Hand-off views), which found every shape from
 Metal1 to TopMetal1 under an obstruction or a pin. The reach of the wells was
 measured on the GDS of release 1.1, and the rows have not moved since. The
-chip-level trial of run r08 placed the block 50.4 um above a row of chip pins. With its south edge inside a
-global-routing cell (40.32 um, against the router's 7.2 um cells) the global
-route overflowed at the pin corridors, so the block's edge should lie on a
-cell boundary of the chip's global router.
+chip-level trial of run r08 placed the block 50.4 um above a row of chip
+pins. With its south edge inside a global-routing cell (40.32 um, against the
+router's 7.2 um cells) the global route overflowed at the pin corridors, so
+the block's edge should lie on a cell boundary of the chip's global router.
 
 
 Pin order
 =========
 
 The 194 signal pins lie on Metal2 along the south edge at a 9.12 um pitch,
-from x = 14.40 to 1774.56 um (abstract LEF of run r21, with every pin shape
+from x = 14.40 to 1774.56 um (abstract LEF of run r22, with every pin shape
 and strap as in release 1.0.1). Each pin is 0.2 um wide and reaches 1 um into
 the block. No pins are on the north, west or east edges. From west to east
 the groups are:
 
-.. list-table:: Signal pin groups, abstract LEF of run r21
+.. list-table:: Signal pin groups, abstract LEF of run r22
    :header-rows: 1
 
    * - Group
@@ -541,16 +578,16 @@ line n+1 must therefore have its write response before line n+1's ``px_sol``.
 Scan and memory test
 ====================
 
-Scan was inserted by the flow into eight chains, which hold all 3,312 flops
-of the 1.4 design, ``STATUS.BASIS_REFUSED`` among them on chain 7. The 110
+Scan was inserted by the flow into eight chains, which hold all 3,314 flops
+of the 1.4.1 design, ``STATUS.BASIS_REFUSED`` among them on chain 7. The 110
 spare flip-flops are on no chain. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and no chain mixes the two clocks. The table is ``make
-scan-shift`` on the routed database of run r21, which traced every chain and
+scan-shift`` on the routed database of run r22, which traced every chain and
 shifted a pattern through each without a lost bit (SCAN PASS). The chain file
 of the flow (``scan_chains.txt``) and the floorplan check give the same
 lengths.
 
-.. list-table:: Scan chains, run r21 (``make scan-shift``)
+.. list-table:: Scan chains, run r22 (``make scan-shift``)
    :header-rows: 1
 
    * - Chains
@@ -558,10 +595,10 @@ lengths.
      - Flops per chain
    * - 0 to 5
      - ``core_clk``
-     - 453
+     - 454
    * - 6
      - ``core_clk``
-     - 452
+     - 448
    * - 7
      - ``ctrl_clk``
      - 142
@@ -631,12 +668,11 @@ spare flip-flop or the clock gate is taken into use. From release 1.3 the
 spare flip-flops hang on existing ``core_clk`` leaves, mostly behind the
 design's clock gates, and are held in reset, so they draw little clock power.
 The spare clock gate is tied off whole. No spare is on a scan chain, and the
-views carry them as ordinary cells. None is in use in release 1.4, and
-``make spare-check`` on run r21 found all 1,155 spares of the 55 clusters on
-their plan, with the 110 spare flip-flops on 86 leaves of ``core_clk``. The
-check follows the clock trees through delay cells since commit ba3c582. Its
-first run on that build, before the fix, failed 16 spare flip-flops as
-clocked by no tree.
+views carry them as ordinary cells. None is in use in release 1.4.1, and
+``make spare-check`` on run r22 found all 1,155 spares of the 55 clusters on
+their plan, with the 110 spare flip-flops on 88 leaves of ``core_clk``, 83 of
+them behind a clock gate of the design. The check follows the clock trees
+through delay cells since commit ba3c582.
 
 
 Hand-off views
@@ -709,16 +745,15 @@ The abstract starts from OpenROAD's ``write_abstract_lef``, which covers each
 layer from Metal1 to TopMetal1 with one rectangle. ``scripts/abstract_lef.py``
 then reads ``final.gds`` and gives each signal pin the metal of its own net
 that touches it on the pin's layer, that is the Metal2 wire from the pin up to
-its first via. In run r21 that wire reaches 9.4 um or less into the block for
-104 of the 194 signal pins, and at most 28.7 um, at ``core_clk``. Every
+its first via. In run r22 that wire reaches 9.4 um or less into the block for
+111 of the 194 signal pins, and at most 32.1 um, at ``core_clk``. Every
 obstruction keeps the layer's extent but stays the layer's minimum spacing
 away from each pin and strap (0.21 um on Metal2, 1.64 um on TopMetal1). On
 Metal3 it also leaves room above each signal pin for the largest pad of the
 kit's default vias and its spacing (0.775 um around the pin), so a chip router
-can land a via on the pin. Where
-the spacing corridor reaches past another net's metal at a corner, that metal
-is obstructed again. Nothing is drawn on TopMetal2. ``core_clk`` and
-``ctrl_clk`` are ``USE CLOCK``.
+can land a via on the pin. Where the spacing corridor reaches past another
+net's metal at a corner, that metal is obstructed again. Nothing is drawn on
+TopMetal2. ``core_clk`` and ``ctrl_clk`` are ``USE CLOCK``.
 
 The parasitics are extracted with the platform's rules and the cut
 resistances of the technology LEF, the way sign-off extracts them. Sign-off
@@ -753,10 +788,10 @@ together with ``ttp.v`` and the SPEF. Sign-off picks the register for each
 corner, which is why the input ports' hold at fast can read a few ps better
 with the SDC view than in sign-off (3.5 ps on the views of release 1.1).
 
-The functional netlist ``ttp.v`` leaves out the 319,329 fill and decap cells
-of run r21 and keeps its 187 antenna diodes, which are connected, so it holds
-49,193 instances. The supply netlist ``ttp_pg.v`` keeps every placed instance
-(368,522).
+The functional netlist ``ttp.v`` leaves out the 319,346 fill and decap cells
+of run r22 and keeps its 209 antenna diodes, which are connected, so it holds
+49,324 instances. The supply netlist ``ttp_pg.v`` keeps every placed instance
+(368,670).
 
 Using the timing models
 -----------------------
@@ -770,12 +805,12 @@ clock arrival at the pin, so a chip timed to the pin alone sees the hold
 requirement of the model figures below in full.
 
 These are the model's figures for a rising input or output against the rising
-clock edge, with 20 fF on the outputs, from the views check of run r21 (the
+clock edge, with 20 fF on the outputs, from the views check of run r22 (the
 ``model_CORNER.log`` files of its work folder), and the clock tree arcs of
 the clock pins (rising) as written in ``ttp_slow.lib``, ``ttp_typ.lib`` and
 ``ttp_fast.lib``.
 
-.. list-table:: Model figures, run r21 (release 1.4, ns)
+.. list-table:: Model figures, run r22 (release 1.4.1, ns)
    :header-rows: 1
 
    * - Figure
@@ -783,56 +818,57 @@ the clock pins (rising) as written in ``ttp_slow.lib``, ``ttp_typ.lib`` and
      - Typical
      - Fast
    * - ``px_data[0]`` setup
-     - -1.533
-     - -0.962
-     - -0.636
+     - -1.195
+     - -0.713
+     - -0.441
    * - ``px_data[0]`` hold
-     - 1.609
-     - 1.005
-     - 0.665
+     - 1.272
+     - 0.756
+     - 0.470
    * - ``res_tvalid`` clock to output
-     - 3.064
-     - 1.907
-     - 1.263
+     - 2.973
+     - 1.852
+     - 1.231
    * - ``res_tdata[0]`` clock to output
-     - 2.951
-     - 1.846
-     - 1.223
+     - 2.822
+     - 1.748
+     - 1.145
    * - ``axil_awaddr[2]`` setup
-     - -1.113
-     - -0.754
-     - -0.561
+     - -1.266
+     - -0.838
+     - -0.602
    * - ``axil_awaddr[2]`` hold
-     - 1.199
-     - 0.804
-     - 0.593
+     - 1.350
+     - 0.887
+     - 0.633
    * - ``axil_rdata[0]`` clock to output
-     - 3.170
-     - 1.965
-     - 1.310
+     - 3.097
+     - 1.916
+     - 1.275
    * - ``core_clk`` clock tree path, min
-     - 1.164
-     - 0.739
-     - 0.506
+     - 0.882
+     - 0.574
+     - 0.403
    * - ``core_clk`` clock tree path, max
-     - 2.673
-     - 1.643
+     - 2.760
+     - 1.676
      - 1.074
    * - ``ctrl_clk`` clock tree path, min
-     - 2.476
-     - 1.536
-     - 1.039
+     - 2.360
+     - 1.463
+     - 0.989
    * - ``ctrl_clk`` clock tree path, max
-     - 2.558
-     - 1.593
-     - 1.074
+     - 2.459
+     - 1.530
+     - 1.031
 
 The setup figures are negative and the hold figures large because they are
 measured against the edge at the clock pin, which the block's registers see
 one clock tree later. Over all 103 inputs that have arcs, taking the larger of
-the rising and falling input, the largest hold requirement is 1.880 ns at
-slow, 1.178 ns at typical and 0.815 ns at fast, each at ``axil_wdata[3]``.
-The largest setup requirement is at ``px_valid``: 0.575, 0.264 and 0.115 ns.
+the rising and falling input, the largest hold requirement is 1.798 ns at
+slow (``axil_bready``), 1.113 ns at typical and 0.766 ns at fast (both at
+``axil_wdata[31]``). The largest setup requirement is at ``px_valid``:
+0.784, 0.429 and 0.221 ns.
 
 How the views are checked
 -------------------------
@@ -872,21 +908,18 @@ timing ``ttp.v`` in ``sta`` with each corner's cells, SPEF and ``ttp_func.sdc``.
 The worst setup slack at slow and the worst hold slack at fast must lie within
 5 ps of sign-off's, as recorded in ``runs/signoff.csv``.
 
-The views check ran twice on run r21. In the first run 157 of the 158 checks
-passed. The one failure was the SPEF's setup slack at slow, 0.12133 ns,
-against the 0.249647 ns of run r20's record, which ``runs/signoff.csv`` still
-held. In ``make signoff``, after ``--record`` had written the record of run
-r21, all 158 passed, and the setup slack at slow (0.12133 ns) and the hold
-slack at fast (0.07763 ns) matched sign-off's 0.121336 and 0.077635 ns to
-within 0.1 ps. The models agreed with the block's own timing within 0.5 ps on
-all 174 figures, the largest difference being the clock to output of
-``res_tdata[0]`` at fast. The written SDC files gave the same slack as the
-committed ones on the 160 worst endpoints of each of the three modes (setup
-and hold, slow and fast). The worst hold path is inside the block, so the
-reference register of the input budgets (see How the views are made) does not
-show in it. The LEF's 196 pins hold the DEF's 341 rectangles and 1,031
+In ``make signoff`` on run r22, after ``--record`` had written the record of
+this layout, all 158 checks passed. The SPEF's setup slack at slow
+(0.00715 ns) and hold slack at fast (0.07906 ns) matched the recorded
+0.007150 and 0.079056 ns to within 0.1 ps. The models agreed with the block's own timing
+within 0.5 ps on all 174 figures, the largest difference being the clock to
+output of ``res_tlast`` at typical. The written SDC files gave the same slack
+as the committed ones on the 160 worst endpoints of each of the three modes
+(setup and hold, slow and fast). The worst hold path is inside the block, so
+the reference register of the input budgets (see How the views are made) does
+not show in it. The LEF's 196 pins hold the DEF's 341 rectangles and 1,030
 rectangles of the pins' own metal, and the GDS has a pin shape (datatype 2)
-and a label (datatype 25) on each DEF pin. Of the 49,193 instances of
+and a label (datatype 25) on each DEF pin. Of the 49,324 instances of
 ``ttp.v``, no driver with a load lacks parasitics, and 845 drivers have no
 wire and no load. They are the 825 open outputs of the spare cells, 16 unused
 SRAM outputs and the four unused address bits. Of the 111 inputs, 107 have an
@@ -899,20 +932,19 @@ row of 194 chip pins on Metal2 faces the block's south edge, each pin wired
 straight to its block pin, and a TopMetal2 grid at the pitch of the Supply
 section drops onto every strap of its own net. OpenROAD's global and detailed
 routers route it, and ``sta`` times it on the block's models at slow and fast
-in all three modes. Because the SDC views refer their budgets to registers inside
-the block, the trial moves each reference to the block's clock pin with that
-register's latency, measured on ``ttp.v`` and the SPEF. Path exceptions that
-lie wholly inside the block, such as the update array's two-cycle rounding
-path of release 1.4, are dropped, because the timing model already holds
-them. On the views of run r21 it passed with no router violation, no open
-net, no wire within spacing of an obstruction, 168 VDD and 150 VSS feeds with
-no strap unfed, and a worst slack of 0.710 ns setup at slow and 0.142 ns hold
-at fast in the functional mode (1.464 and 0.132 ns on the 1.1 views, run
-r10). It ran twice on that build, before the record of run r21 and in
-``make signoff``, with the same figures. On the release 1.0 LEF its router
-reported no violation either, because it ends each wire on an obstruction that
-covers the pin, and the trial failed on its own spacing check of the wires
-against the obstructions.
+in all three modes. Because the SDC views refer their budgets to registers
+inside the block, the trial moves each reference to the block's clock pin with
+that register's latency, measured on ``ttp.v`` and the SPEF. Path exceptions
+that lie wholly inside the block, such as the update array's two-cycle
+rounding path of release 1.4, are dropped, because the timing model already
+holds them. On the views of run r22, in ``make signoff``, it passed with no
+router violation, no open net, no wire within spacing of an obstruction, 168
+VDD and 150 VSS feeds with no strap unfed, and a worst slack of 0.712 ns setup
+at slow and 0.125 ns hold at fast in the functional mode (0.710 and 0.142 ns
+on the 1.4 views, run r21, and 1.464 and 0.132 ns on the 1.1 views, run r10).
+On the release 1.0 LEF its router reported no violation either, because it
+ends each wire on an obstruction that covers the pin, and the trial failed on
+its own spacing check of the wires against the obstructions.
 
 The check does not compare ``ttp_pg.v`` with the GDS, which is left to
 sign-off LVS, and it does not check the models' slew and capacitance limits.
@@ -923,7 +955,7 @@ Limitations
 -----------
 
 * The models show a large hold requirement at the input pins (up to
-  1.880 ns at slow, 1.178 ns at typical and 0.815 ns at fast in run r21),
+  1.798 ns at slow, 1.113 ns at typical and 0.766 ns at fast in run r22),
   because the clock trees are deep. A chip that balances
   only to the block's clock pins will see hold violations there.
 * The models contain no derates. The integrator applies their own OCV. At

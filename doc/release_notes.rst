@@ -2,6 +2,125 @@
 Timing-tool processor: release notes
 =========================================
 
+Release 1.4.1
+=============
+
+Release 1.4.1 mends two faults of the register file and the line sequencer
+found in release 1.4, and is a new layout of the same flow from synthesis.
+The clocks, the function otherwise, the register map (``INFO.REVISION``
+still reads 1), the outline, the pins and their order are those of 1.4.
+
+The release was built from a clean clone of commit 245aab1 with an empty
+``build/`` (``make final views``, 6 threads), and a working build of the same
+flow inputs gave the same GDS, sha256
+``9b111ce4282303c5c44f25ef5a7fdd249d2d4742a89d5bca13ce87e9cf75ffd4``
+(run r22). On that build ``signoff run signoff/ttp.toml --release`` gave
+SIGNOFF PASS (32 checks passed, ``frozen`` and ``levels`` not applicable),
+and ``make signoff`` on the working build gave SIGNOFF PASS with every own
+script passing.
+
+Mended
+------
+
+* ``STATUS`` clears. A W1C clear of ``FRAMING_ERROR`` or ``RESULT_OVERFLOW``
+  reaches the core as a pulse of two core edges, and the core cleared at
+  both. An event registered at the edge that raised the clear's
+  ``axil_bvalid`` set the bit at the first edge and lost it at the second,
+  while ``LINES_DROPPED`` or ``GROUPS_LOST`` still counted it. The core now
+  acts on the first edge of the pulse only, as the specification (Clocks and
+  resets) states.
+* Withdrawn AXI4-Lite requests. The slave took a transfer at the edge after
+  its ready rose without looking at the valids. A master reset with
+  ``ctrl_rst_n`` drops its valids before the slave's own reset acts, two
+  edges after the pin, and such a request was still carried out and
+  answered: a basis write landed, and a ``STATUS`` read or W1C write got a
+  response (the write also cleared its bits). The slave now takes a request
+  only with its valids high at the handshake edge.
+
+``tb/ttp_meet_tb.sv`` checks both from the pins in three runs and is run by
+sign-off as an extra bench and by ``make meet-rtl``. On the 1.4 RTL all three
+runs fail; on 1.4.1 they pass. The interface specification now gives the
+response times of the slave, the cycle in which a group is ready, when the
+counters change and the other timing a testbench needs.
+
+.. list-table:: Main figures (sign-off unless marked)
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.4.1
+   * - setup at slow, functional
+     - +0.121 ns
+     - +0.007 ns
+   * - hold at fast
+     - +0.078 ns
+     - +0.079 ns
+   * - power on the workload (goal at most 25.0 mW)
+     - 24.895 mW
+     - 24.821 mW
+   * - operating power, line stream
+     - 59.017 mW
+     - 58.879 mW
+   * - ``core_clk`` at the registers, slow (``make clock-report``)
+     - 2.339 to 2.790 ns
+     - 2.194 to 2.872 ns
+   * - hold buffers in the layout
+     - 376
+     - 333
+   * - cell area
+     - 658,243 um2
+     - 658,279 um2
+   * - synthesized cells
+     - 45,164
+     - 45,127
+
+Power against 1.4
+-----------------
+
+Sign-off's power by group at the typical corner on the workload, for 1.4
+from its rebuild on the same machine (commit 5d3c0de, GDS ``b59c3aeb...``)
+and for 1.4.1 from run r22 (``scripts/power_table.py`` with the 1.4 run as
+its comparison):
+
+.. list-table:: Power by group on the workload, mW
+   :header-rows: 1
+
+   * - Group
+     - 1.4
+     - 1.4.1
+   * - clock trees and gates
+     - 4.339
+     - 4.277
+   * - flip-flops
+     - 6.452
+     - 6.458
+   * - logic
+     - 3.322
+     - 3.306
+   * - SRAMs
+     - 10.782
+     - 10.780
+   * - total (leakage included)
+     - 24.895
+     - 24.821
+
+The two new flops of the sequencer add 0.007 mW. The clock trees of the new
+layout cost 0.062 mW less, mostly in five fewer ``sg13g2_buf_2`` pads and two
+fewer ``sg13g2_buf_8``, and its 333 hold buffers 0.014 mW less than 1.4's
+376. The line stream draws 58.879 mW (1.4: 59.017).
+
+Open and known limits
+---------------------
+
+* The spread of ``core_clk`` at the registers is 0.678 ns at slow, over the
+  0.5 ns that 1.4 met. Three leaves of 18 registers in all lie outside 2.26
+  to 2.70 ns, and no clock ECO was tried. Setup and hold are met.
+* Setup at slow is met by 0.007 ns. The worst path passes a chain of 40
+  ``sg13g2_buf_1`` from the global route's repair.
+* The kit's extra DRC rules had not finished on this layout when these notes
+  were written.
+* The README lists the rest.
+
 Release 1.4
 ===========
 

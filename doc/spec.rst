@@ -791,7 +791,8 @@ each chain the buffers between the first and the last give way to delay cells
 of the same delay at slow (31 buffers to 15 cells, 13 of which stay once the
 branch balance has run again). Sign-off's clock group
 fell from 5.04 mW (run r20) to 4.34 mW, and the workload's power from 25.585
-to 24.895 mW. The release notes give the tables.
+to 24.895 mW. The layout of release 1.4.1 draws 24.821 mW on the same
+workload (run r22). The release notes give the tables.
 
 
 Floorplan

@@ -251,3 +251,15 @@ before the clock tree. Each row has a record beside this file.
        0 markers on r20's GDS, not finished on the release GDS
      - 658,243 um2 cells, 24.895 mW (goal 25.0 met), ``core_clk`` 2.34
        to 2.79 ns at slow
+   * - r22
+     - 245aab1 (clean clone; views and record 5fdb394)
+     - release 1.4.1: STATUS clears on the first core edge, AXI4-Lite
+       transfers only with valids; new layout from synthesis, sign-off and
+       ``--release``
+     - -0.243 at the tree, -0.681 at global route, +0.007 (sign-off)
+     - 0 (sign-off)
+     - +0.079 (fast)
+     - 0 at global route
+     - 0 router violations, DRC (main rules) and LVS passed; extra rules not finished
+     - 658,279 um2 cells, 24.821 mW (goal 25.0 met), ``core_clk`` 2.19
+       to 2.87 ns at slow (0.5 ns target missed)
