@@ -41,6 +41,7 @@ The release was built from a clean clone of commit 245aab1 with an empty `build/
 | Kit's extra DRC rules | clean | not finished on this GDS when these figures were written, see Open items | `signoff/ttp_extra_rules.toml` |
 | Hand-off views | readable by the tools that consume them | views check 0 failed; chip-level trial PASS | `make views-check`, `make chip-trial` |
 | Release 1.3 rebuild | its sha256 | `27593929...` found again | `make release-1.3`, run r18 |
+| Release 1.4 rebuild | its sha256 | `b59c3aeb...` found again from a clean clone of 5d3c0de, 24.895 mW | `make final views`, sign-off `power`, run r22 |
 
 The size stands above the plan's "about 32,000" because five SRAMs with their flops, scan and reset tie cells, the repair and clock buffers of a 2.5 mm2 block and the spares come to more; the specification's Sizing section breaks it down.
 
@@ -62,11 +63,11 @@ The project needs, on the machine:
 | `make chip-trial` | a chip-level trial of the views: the block placed, fed, routed and timed at chip level from the views alone |
 | `make spare-check` | the spare cells of the routed layout against their plan |
 | `make meet-rtl` | the testbench `ttp_meet_tb` on the RTL (requests that meet at one edge), as the planted faults use it |
-| `make revision-trial` | flips a bit of `INFO.REVISION` on the routed database and requires exactly one changed via mask |
+| `make revision-trial` | flips a bit of `INFO.REVISION` on the routed database and requires exactly one changed via mask (PASS on run r22, one Via2 shape) |
 | `make power-table`, `make power-compare` | sign-off's power by group, unit and cell kind, alone and against the release 1.3 rebuild (`operating-table`, `operating-compare` for the line stream; `power-compare-1.2` and `operating-compare-1.2` against 1.2) |
 | `make operating-window`, `make operating-power` | the line stream's window of the workload run, and sign-off's power over it (`signoff/ttp_operating.toml`) |
-| `make release-1.2` | release 1.2 rebuilt from its commit in `build/release_1_2`, with the sha256 of its base and GDS checked; `release-1.2-power` and `release-1.2-operating` give its power |
-| `make release-1.3` | release 1.3 rebuilt from its commit in `build/release_1_3` and its GDS held to its sha256; `release-1.3-power` and `release-1.3-operating` give its power |
+| `make release-1.2` | release 1.2 rebuilt from its commit 870e0c9 in `build/release_1_2`, with the sha256 of its base and GDS checked; `release-1.2-power` and `release-1.2-operating` give its power |
+| `make release-1.3` | release 1.3 rebuilt from its commit ada0e95 in `build/release_1_3` and its GDS held to its sha256; `release-1.3-power` and `release-1.3-operating` give its power |
 | `make ir-feeds` | sign-off's IR check with three chip feeds (200 um grid, every strap along its length, 600 um grid) |
 | `make throughput`, `make latency`, `make clock-report` | hand-off runs on the RTL and the routed netlist, and each clock's tree cells, hold buffers, insertion delay and skew per corner |
 | `make signoff` | from a clean checkout: the layout, the views, their check and the chip-level trial, the own scripts and the spare check, then `signoff run signoff/ttp.toml` |
