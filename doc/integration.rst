@@ -24,14 +24,13 @@ which fix two of the own checks and add the views and ``runs/signoff.csv`` of
 this layout. None of them is an input of the flow.
 ``signoff run signoff/ttp.toml --record`` wrote the record of run r22, and
 ``signoff run signoff/ttp.toml --release`` on the clean clone's build gave
-SIGNOFF PASS with 32 checks passed. ``make signoff`` on the working build ran
-the views, their check, the chip-level trial and the own scripts, all of which
-passed, and then
-sign-off, which gave SIGNOFF PASS with 32 checks passed (``frozen`` and
-``levels`` not applicable). The power goal is met there at 24.821 mW against
-25.0 mW. Sign-off leaves the kit's extra DRC rules out for a block of this
-size, and their own run on this GDS had not finished when these notes were
-written. ``make clock-report``,
+SIGNOFF PASS with 32 checks passed, and so did ``make signoff`` on the same
+clone. ``make signoff`` on the working build ran the views, their check, the
+chip-level trial and the own scripts, all of which passed, and then sign-off,
+which gave SIGNOFF PASS with 32 checks passed (``frozen`` and ``levels`` not
+applicable). The power goal is met there at 24.821 mW against 25.0 mW.
+Sign-off leaves the kit's extra DRC rules out for a block of this size, and
+their own run on this GDS ran 862 rules with no marker. ``make clock-report``,
 ``make ir-feeds`` and the operating window's power and IR ran on the working
 build.
 

@@ -16,8 +16,10 @@ flow inputs gave the same GDS, sha256
 ``9b111ce4282303c5c44f25ef5a7fdd249d2d4742a89d5bca13ce87e9cf75ffd4``
 (run r22). On that build ``signoff run signoff/ttp.toml --release`` gave
 SIGNOFF PASS (32 checks passed, ``frozen`` and ``levels`` not applicable),
-and ``make signoff`` on the working build gave SIGNOFF PASS with every own
-script passing.
+and ``make signoff`` on the same clone (which built the layout again with
+8 threads, to the same sha256) and on the working build gave SIGNOFF PASS
+with every own script passing. The kit's extra DRC rules (``signoff/ttp_extra_rules.toml``)
+ran 862 rules on the release GDS with no marker.
 
 Mended
 ------
@@ -117,8 +119,6 @@ Open and known limits
   to 2.70 ns, and no clock ECO was tried. Setup and hold are met.
 * Setup at slow is met by 0.007 ns. The worst path passes a chain of 40
   ``sg13g2_buf_1`` from the global route's repair.
-* The kit's extra DRC rules had not finished on this layout when these notes
-  were written.
 * The README lists the rest.
 
 Release 1.4

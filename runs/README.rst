@@ -260,6 +260,6 @@ before the clock tree. Each row has a record beside this file.
      - 0 (sign-off)
      - +0.079 (fast)
      - 0 at global route
-     - 0 router violations, DRC (main rules) and LVS passed; extra rules not finished
+     - 0 router violations, DRC (main rules) and LVS passed; extra rules 862, 0 markers
      - 658,279 um2 cells, 24.821 mW (goal 25.0 met), ``core_clk`` 2.19
        to 2.87 ns at slow (0.5 ns target missed)

@@ -166,8 +166,9 @@ Sign-off
      - SIGNOFF PASS, 32 passed, ``frozen`` and ``levels`` not applicable,
        faults 17 of 17, record 16 of 16
    * - ``make signoff`` (clean clone)
-     - running when this record was written; its default of 8 threads
-       differs from the clone's 6, so it builds the layout again first
+     - built the layout again first, because its default of 8 threads
+       differs from the clone's 6 (GDS ``9b111ce4...`` again); every own
+       script passed; SIGNOFF PASS, 32 passed, faults 17 of 17
    * - ``make ir-feeds`` (working build)
      - 0.051% / 0.038% at the 200 um feed, 0.048% / 0.035% fed along the
        straps, 0.074% / 0.063% at the 600 um feed (VSS / VDD)
@@ -203,5 +204,9 @@ unchanged) draws 58.879 mW (1.4: 59.017).
 
 The kit's extra DRC rules (``signoff run signoff/ttp_extra_rules.toml --only
 drc`` on a copy of this layout's ``final.odb``, ``final.gds`` and
-``1_synth.v``) were started at the GDS and had not finished when this record
-was written.
+``1_synth.v``, GDS ``9b111ce4...``), started as soon as the GDS was written::
+
+    PASS  drc          3 of 3 items passed, 11317 s
+    pass deck ran 862 KLayout rules
+
+The density rules were not run.

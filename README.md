@@ -16,7 +16,7 @@ The picture is the placed design of release 1.4.1 (run r22, `make place-image`),
 
 Function, register map (`INFO.REVISION` still reads 1), outline, pins and their order are those of 1.4. Every target that sign-off judges is met, and so are the project's own targets but one: the spread of `core_clk` at the registers is 0.678 ns at slow against the 0.5 ns set for 1.4 (Open items). Setup is met by 0.007 ns.
 
-The release was built from a clean clone of commit 245aab1 with an empty `build/` (`make final views`, 6 threads), GDS sha256 `9b111ce4282303c5c44f25ef5a7fdd249d2d4742a89d5bca13ce87e9cf75ffd4`. The working build of the same flow inputs gave the same sha256. The clone then took commits up to 5fdb394 (the own checks' fixes, the views and `runs/signoff.csv` of this layout), none of which is an input of the flow. On that build `signoff run signoff/ttp.toml --release` gave SIGNOFF PASS (32 checks passed, `frozen` and `levels` not applicable, all 17 planted faults caught, `record` 16 of 16), and `make signoff` on the working build ran the views, their check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan and spare checks and sign-off again, with SIGNOFF PASS (32 passed). The figures below come from run r22 unless marked. Release 1.4 (commit 5d3c0de) was rebuilt on the same machine and gave its sha256 `b59c3aeb...` again, with 24.895 mW.
+The release was built from a clean clone of commit 245aab1 with an empty `build/` (`make final views`, 6 threads), GDS sha256 `9b111ce4282303c5c44f25ef5a7fdd249d2d4742a89d5bca13ce87e9cf75ffd4`. The working build of the same flow inputs gave the same sha256. The clone then took commits up to 5fdb394 (the own checks' fixes, the views and `runs/signoff.csv` of this layout), none of which is an input of the flow. On that build `signoff run signoff/ttp.toml --release` gave SIGNOFF PASS (32 checks passed, `frozen` and `levels` not applicable, all 17 planted faults caught, `record` 16 of 16), and `make signoff` on the same clone ran the layout again with its default of 8 threads (the same sha256), then the views, their check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan and spare checks and sign-off, with every own script passing and SIGNOFF PASS (32 passed). `make signoff` on the working build gave the same. The figures below come from run r22 unless marked. Release 1.4 (commit 5d3c0de) was rebuilt on the same machine and gave its sha256 `b59c3aeb...` again, with 24.895 mW.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
@@ -38,7 +38,7 @@ The release was built from a clean clone of commit 245aab1 with an empty `build/
 | Size | about 32,000 cells placed | 45,127 synthesized cells, 658,279 um2 of cells | sign-off `size` |
 | Static IR drop | at most 3% per rail | 0.051% (0.62 mV) worst rail at the 200 um TopMetal2 feed at 24.8 mW; 0.062% at the operating 58.88 mW | sign-off `ir`, `power` |
 | Routing, DRC, LVS, antennas | clean, no waiver | 0 router violations, DRC (main rules) and LVS passed, antennas passed | sign-off |
-| Kit's extra DRC rules | clean | not finished on this GDS when these figures were written, see Open items | `signoff/ttp_extra_rules.toml` |
+| Kit's extra DRC rules | clean | 862 rules, 0 markers on the release GDS (11,317 s) | `signoff/ttp_extra_rules.toml` |
 | Hand-off views | readable by the tools that consume them | views check 0 failed; chip-level trial PASS | `make views-check`, `make chip-trial` |
 | Release 1.3 rebuild | its sha256 | `27593929...` found again | `make release-1.3`, run r18 |
 | Release 1.4 rebuild | its sha256 | `b59c3aeb...` found again from a clean clone of 5d3c0de, 24.895 mW | `make final views`, sign-off `power`, run r22 |
@@ -97,7 +97,6 @@ The project needs, on the machine:
 
 - The spread of `core_clk` at the registers is 0.678 ns at slow (2.194 to 2.872 ns), against the 0.5 ns that release 1.4 set itself and met (0.451 ns). Three leaves lie outside 2.26 to 2.70 ns: 7 registers at 2.870 ns behind a `sg13g2_buf_2` clock pad that the routed wires left late, 5 at 2.764 ns behind a max-length buffer, and 6 at 2.194 ns behind a pad that the ECO upsized to `sg13g2_buf_8` for its 719 um span. The clock tree stage's estimate had put all registers between 2.528 and 2.903 ns. Setup and hold are met at every corner with these arrivals. No clock ECO was tried.
 - Setup at slow is +0.007 ns (1.4: +0.121). The worst path runs from the sequencer's `stage_valid[3]` to the projection's accumulators through a chain of 40 `sg13g2_buf_1` that the global route's repair inserted, and the ECO's setup repair (sizing only) did not shorten it.
-- The kit's extra DRC rules (`signoff/ttp_extra_rules.toml`, one thread) were started on this GDS beside the sign-off runs and had not finished when these figures were written. They passed on the 1.4 candidate's layout of run r20 (862 rules, no marker in 13,828 s); the run on the 1.4 release layout never finished. Sign-off's own DRC ran the main rules only, as it does for a block of this size.
 - Sign-off's `rtl` equivalence of this netlist left 1 of 11,802 compare points to 20,000 random cycles (`u_projection.product[1][43]`), not a full proof.
 - The routed netlist's latency run now gives the flip-flop models a 10 ps clock-to-output delay. With zero delays Icarus let registers on deeper clock branches take their drivers' new values at the same edge, and the run read coefficients one count high on this layout (the release 1.4 layout happened to pass). Hold with real delays is judged by sign-off's `slack`.
 - Sign-off's faults check counts a failing extra bench as an error of `coverage`, not as a caught fault, so the two planted faults of `ttp_meet_tb` are caught through `make meet-rtl`, which runs the same bench with Verilator outside sign-off.
@@ -109,4 +108,4 @@ The project needs, on the machine:
 - Review findings Z1 and Z2 (the next metal change) stay open, as do W2, W3, F2 and F3.
 - The gate-level runs of `make throughput` and `make latency` have no cell delays (the latency run gives its flip-flops 10 ps), and the Verilator netlist run is two-state. Only seed 1 was run.
 - The hand-off views have known limits, listed in the integration notes (Limitations). The chip-level trial has no DRC or LVS with the kit's decks and no chip clock tree, and it drops path exceptions that lie wholly inside the block.
-- The density rules were not checked, and the block carries no metal fill.
+- The density rules were not checked, and the block carries no metal fill. Sign-off's own DRC runs the main rules only for a block of this size; the kit's extra rules ran on their own, once, on the release GDS. The 1.4 release layout never got that run (only its candidate of run r20 did).
