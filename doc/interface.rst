@@ -511,9 +511,10 @@ Byte strobes apply to the RW registers, to ``STATUS`` and to basis words, where
 they become the SRAM's bit mask. A write with no strobe set changes nothing
 and gets the response of its address.
 
-A write takes effect by the edge that raises ``axil_bvalid``. A ``px_sol``
-registered at any later edge uses the new settings, and a read issued after
-the write response returns the new value. A sticky bit that a W1C write
+A write takes effect by the edge that raises ``axil_bvalid``. A W1C clear of
+``FRAMING_ERROR`` or ``RESULT_OVERFLOW`` acts one edge later, at the first core
+edge of its pulse. A ``px_sol`` registered at any later edge uses the new
+settings, and a read issued after the write response returns the new value. A sticky bit that a W1C write
 clears stays cleared until its event happens again.
 
 Basis access
@@ -564,7 +565,7 @@ The sticky bits (``FRAMING_ERROR``, ``RESULT_OVERFLOW`` and ``BASIS_REFUSED``)
 are cleared only by a W1C write or a core reset. The counters wrap at 2^16 and
 are cleared only by a core reset. The counters, ``FRAMING_ERROR`` and
 ``RESULT_OVERFLOW`` change at the edge after the one that registers their
-event. For a dropped group that is the edge ending its ready cycle.
+event. A dropped group is registered at the edge ending its ready cycle.
 
 
 Resets
