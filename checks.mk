@@ -42,12 +42,14 @@ scan-shift: build/flow/final.odb
 spare-check: build/flow/final.def
 	$(PYTHON) scripts/check_spares.py --def build/flow/final.def --out build/checks/spares
 
-# Clock insertion delay and skew per corner, and the gap between the two clocks' mean arrivals
+# Clock insertion delay and skew per corner, the gap between the two clocks' mean arrivals
+# (at most CLOCK_GAP_NS) and core_clk's spread at the registers at slow (at most CLOCK_SPREAD_NS)
 CLOCK_GAP_NS ?= 0.1
+CLOCK_SPREAD_NS ?= 0.5
 
 clock-report:
 	@mkdir -p build/checks/clocks
-	CLOCK_DB=$(FLOW_OUT)/final.odb CLOCK_GAP_NS=$(CLOCK_GAP_NS) CLOCK_OUT=build/checks/clocks \
+	CLOCK_DB=$(FLOW_OUT)/final.odb CLOCK_GAP_NS=$(CLOCK_GAP_NS) CLOCK_SPREAD_NS=$(CLOCK_SPREAD_NS) CLOCK_OUT=build/checks/clocks \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl > build/checks/clocks/run.log 2>&1 \
 	  || { tail -20 build/checks/clocks/run.log; exit 1; }
 	@sed -n '/^corner /,$$p' build/checks/clocks/run.log

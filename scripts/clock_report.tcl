@@ -1,4 +1,6 @@
-# Clock insertion delay, skew and the core_clk to ctrl_clk gap on the routed block, per corner
+# Clock insertion delay, skew and the core_clk to ctrl_clk gap on the routed block, per corner.
+# Fails where the gap passes CLOCK_GAP_NS or core_clk's spread at the registers at slow passes
+# CLOCK_SPREAD_NS (0.5 ns, the target of release 1.4).
 
 proc setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -86,6 +88,14 @@ set limit [setting CLOCK_GAP_NS 0.1]
 if {![string is double -strict $limit] || $limit <= 0} {
   error "clock report: CLOCK_GAP_NS must be a positive number of ns, not '$limit'"
 }
+# core_clk's spread at the registers, latest minus earliest, at the slow corner
+set spread_limit [setting CLOCK_SPREAD_NS 0.5]
+if {![string is double -strict $spread_limit] || $spread_limit <= 0} {
+  error "clock report: CLOCK_SPREAD_NS must be a positive number of ns, not '$spread_limit'"
+}
+if {"slow" ni $corners} {
+  error "clock report: the spread limit is judged at the slow corner, which CLOCK_CORNERS leaves out"
+}
 file mkdir $out
 file delete -force {*}[glob -nocomplain $out/clocks_*]
 if {![info exists ::env(FLOW_BUILD)]} {
@@ -100,7 +110,7 @@ source [file normalize [setting FLOW_DIR flow]]/load.tcl
 # Every repair names its hold buffers hold*, so each stage's count is the rise over the one before.
 set previous 0
 set stage_rows [list [list stage hold_buffers added]]
-foreach stage {4_cts 5_1_grt 5_3_eco final} {
+foreach stage {4_cts 5_1_grt 5_3_eco 5_4_clock final} {
   set file [file join [file dirname $database] $stage.odb]
   if {![file exists $file]} {
     error "clock report: no database $file"
@@ -199,6 +209,13 @@ foreach corner $corners {
       set high [tcl::mathfunc::max {*}$times]
       lappend rows [list $corner $clock $sinks [llength $times] [format %.3f $low] [format %.3f [mean $times]] \
         [format %.3f $high] [format %.3f [expr {$high - $low}]]]
+      if {$corner eq "slow" && $clock eq "core_clk" && $sinks eq "registers"} {
+        set spread [expr {$high - $low}]
+        if {$spread > $spread_limit} {
+          lappend failures [format "slow: core_clk's spread at the registers is %.3f ns (%.3f to %.3f), beyond %.3f ns" \
+            $spread $low $high $spread_limit]
+        }
+      }
     }
   }
   set core [dict get $figures core_clk registers]
@@ -234,6 +251,11 @@ foreach pair $gaps {
   puts "clock report $corner: core_clk mean minus ctrl_clk mean $gap ns (limit $limit)"
 }
 close $file
+if {[info exists spread]} {
+  puts [format "clock report slow: core_clk spread at the registers %.3f ns (limit %.3f)" $spread $spread_limit]
+} else {
+  lappend failures "slow: no spread of core_clk at the registers was measured"
+}
 
 if {[llength $failures]} {
   foreach failure $failures {
