@@ -19,7 +19,7 @@ export FLOW_HOME PDK_ROOT FLOW_DIR FLOW_BUILD FLOW_SDC FLOW_THREADS FLOW_FLOORPL
 
 FLOW_LOAD := $(FLOW_DIR)/load.tcl
 
-.PHONY: synth floorplan place groute cts route eco final ci-flow check-floorplan flow-clean flow-always
+.PHONY: synth floorplan place groute cts route eco clock-eco final ci-flow check-floorplan flow-clean flow-always
 
 $(FLOW_OUT):
 	mkdir -p $@
@@ -79,7 +79,8 @@ $(eval $(call flow_stage,4_cts.odb,cts.tcl,3_place.odb,$(FLOW_REPORT)))
 $(eval $(call flow_stage,5_1_grt.odb,global_route.tcl,4_cts.odb,$(FLOW_REPORT)))
 $(eval $(call flow_stage,5_2_route.odb,detail_route.tcl,5_1_grt.odb,$(FLOW_REPORT)))
 $(eval $(call flow_stage,5_3_eco.odb,eco.tcl,5_2_route.odb,$(FLOW_REPORT)))
-$(eval $(call flow_stage,final.odb,finish.tcl,5_3_eco.odb,$(FLOW_REPORT) $(FLOW_DIR)/identification.tcl))
+$(eval $(call flow_stage,5_4_clock.odb,clock_eco.tcl,5_3_eco.odb,$(FLOW_REPORT)))
+$(eval $(call flow_stage,final.odb,finish.tcl,5_4_clock.odb,$(FLOW_REPORT) $(FLOW_DIR)/identification.tcl))
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
 
@@ -101,6 +102,7 @@ groute: $(FLOW_OUT)/3_4_trial_route.odb
 cts: $(FLOW_OUT)/4_cts.odb
 route: $(FLOW_OUT)/5_2_route.odb
 eco: $(FLOW_OUT)/5_3_eco.odb
+clock-eco: $(FLOW_OUT)/5_4_clock.odb
 final: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 
 # LEF files of the GDS stream

@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/identification.tcl
 set ::clock_tree_built 1
-load_stage 5_3_eco.odb
+load_stage 5_4_clock.odb
 
 # Revision field wiring, drawn in the box that the router kept out of. The router's
 # checker runs here, in a session that has not routed, since it stops on the new via
