@@ -7,8 +7,8 @@
 # early on estimates and came out late on routed wires, a pad that the ECO
 # upsized for its span and so made early, and a repeater that the tree's
 # long-wire repair put on a branch that was already late. This stage measures
-# every leaf on the extracted wires and moves each one that lies more than
-# 0.2 ns from the median:
+# every leaf on the extracted wires and moves each one that leaves the tree
+# stage's band, more than 0.15 ns from the median:
 #
 #   * a gated branch whose registers sit off the median as a whole is fed from
 #     another point of the tree of its own domain;
@@ -27,9 +27,10 @@ source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
 set ::clock_tree_built 1
 
-# Half-width of the band around the registers' median at slow, in ns. The 0.5 ns
-# target on the spread leaves 0.1 ns for what routing moves after the guess.
-set band 0.2
+# Half-width of the band around the registers' median at slow, in ns: the tree
+# stage's, which pads a leaf more than 0.15 ns early and moves a buffer whose
+# registers arrive more than 0.15 ns late.
+set band 0.15
 # A gated branch is moved as a whole where its registers' mean is this far off.
 set gate_band 0.1
 set rounds 3
@@ -310,11 +311,15 @@ if {$step eq "round"} {
     }
   }
 
+  # Offsets are judged to the picosecond, as the timer prints them, so that a leaf
+  # on the band's edge is not moved for a fraction of a picosecond.
   set outside {}
+  set band_ps [expr {round($band * 1000)}]
   dict for {net times} $measured {
-    set mean [mean_of $times]
-    if {[tcl::mathfunc::min {*}$times] < $median - $band || [tcl::mathfunc::max {*}$times] > $median + $band} {
-      dict set outside $net [expr {$mean - $median}]
+    set early [expr {round(($median - [tcl::mathfunc::min {*}$times]) * 1000)}]
+    set late [expr {round(([tcl::mathfunc::max {*}$times] - $median) * 1000)}]
+    if {$early > $band_ps || $late > $band_ps} {
+      dict set outside $net [expr {[mean_of $times] - $median}]
     }
   }
   if {![dict size $outside]} {
