@@ -347,6 +347,7 @@ if {$step eq "round"} {
   set new_guesses {}
   set handled {}
   set edits 0
+  set tree_names [lmap entry $outputs {[[lindex $entry 0] getInst] getName}]
 
   # Gated branches that lie off the median as a whole
   dict for {name gate} $gates {
@@ -446,6 +447,35 @@ if {$step eq "round"} {
     puts [format "clock eco: leaf %s, %d registers late by %.3f ns, %s fed from %s (%.0f um), input %.3f for %.3f ns" \
       $net $count $offset $name [[$output getInst] getName] $distance $guess $wanted]
   }
+  # A tree buffer whose only load was moved to a new feed drives nothing, yet its
+  # input still switches with the clock: it goes, and so does its driver where that
+  # is left without a load in turn (run r23 left clkbuf_4_15_0_core_clk_regs, a
+  # buf_8, so).
+  while 1 {
+    set dead {}
+    foreach name $tree_names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[clock_output $inst] getNet]
+      if {$net eq "NULL" || ([llength [input_loads $net]] == 0 && [llength [$net getBTerms]] == 0)} {
+        lappend dead $inst
+      }
+    }
+    if {![llength $dead]} {
+      break
+    }
+    foreach inst $dead {
+      set net [[clock_output $inst] getNet]
+      puts "clock eco: [$inst getName] ([[$inst getMaster] getName]) drives nothing and goes"
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+
   if {$edits == 0} {
     puts "clock eco: round $round moved nothing, leaves stay outside the band"
     global_route -end_incremental
