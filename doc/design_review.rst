@@ -672,9 +672,9 @@ others are lesser. Release 1.4 takes up all five. On the 1.4 release build
 S3), and the integration notes carry tables from that build (S5). The layout
 holds 376 hold buffers against 1.3's 404; the release candidate of run r20,
 with the same balance but the dead branches and buffer chains still in its
-trees, held 440. The new layout of release 1.4.1 (run r22) has the same tree
-stage but misses S1's target, with a spread of 0.678 ns at slow from three
-leaves of 18 registers (release notes, Release 1.4.1), and holds 333 hold
+trees, held 440. Release 1.4.2 (run r23) adds a clock ECO on the routed
+database that moves every leaf more than 0.15 ns from the registers' median
+at slow; its spread at slow is 0.295 ns, and its layout holds 333 hold
 buffers.
 
 .. list-table::
@@ -695,9 +695,11 @@ buffers.
        after the tree builder, which adds a level to some branches.
      - serious for a faster clock
      - The fanout limit stays, and the branches are balanced to one mean
-       after the split.
-     - ``make clock-report`` (spread at slow, hold buffers per stage) and
-       sign-off ``slack`` (setup) on the 1.4 layout
+       after the split, and leaves that the routed wires move out of the
+       band are moved back on the routed database.
+     - ``make clock-report``, which fails on a spread over 0.5 ns at slow
+       (it failed on the 1.4.1 layout at 0.678 ns), and sign-off ``slack``
+       (setup) on the 1.4.2 layout
    * - S2
      - Registers behind a clock gate repeated the gate's enable as their own
        load condition. The kit has no enable flip-flop, so synthesis put a
@@ -750,8 +752,8 @@ b2d9e48. On the release build (run r21) setup at slow is +0.121 ns, the
 The power goal of G2 is met at 24.895 mW: the candidate of run r20 missed it
 at 25.585 mW, and the clock tree stage of run r21 removed the tree buffers
 that the branch balance had left without a load and put delay cells in place
-of the tree builder's buffer chains. On the layout of release 1.4.1 (run r22)
-setup at slow is +0.007 ns and the workload draws 24.821 mW.
+of the tree builder's buffer chains. On the layout of release 1.4.2 (run r23)
+setup at slow is +0.105 ns and the workload draws 24.806 mW.
 
 .. list-table::
    :header-rows: 1

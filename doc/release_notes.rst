@@ -2,6 +2,96 @@
 Timing-tool processor: release notes
 =========================================
 
+Release 1.4.2
+=============
+
+Release 1.4.2 is the RTL of release 1.4.1 with the leaves of ``core_clk``
+balanced again on the routed layout. Synthesis, floorplan, placement, the
+clock trees and the routing are those of 1.4.1; a clock ECO stage on the
+routed database (``flow/clock_eco.tcl``) moves the leaves that the routed
+wires had left outside the clock tree stage's band. The clocks, the
+function, the register map (``INFO.REVISION`` still reads 1), the outline,
+the pins and their order are those of 1.4 and 1.4.1.
+
+The release was built from a clean clone with an empty ``build/`` (``make
+final views``, 8 threads; every stage up to the ECO ran at commit 7f2f8ca,
+the clock ECO stage and the final database at 3f0876e), GDS sha256
+``9e66e6e2ca37986985338efbe3379c1599553427298b491c3f04041e7c13f552``
+(run r23), and the working build gave the same GDS. On that clone ``make
+signoff`` gave SIGNOFF PASS (32 checks passed) with every own script
+passing, ``make clock-report`` among them, and ``signoff run
+signoff/ttp.toml --release`` gave SIGNOFF PASS (32 checks passed, ``lock``
+3 of 3, all 17 planted faults caught). The kit's extra DRC rules had not
+run to their end on this GDS when these notes were written; they passed on
+the 1.4.1 GDS.
+
+Mended
+------
+
+* The spread of ``core_clk`` at the registers at slow. Release 1.4 set
+  itself at most 0.5 ns and met it at 0.451 ns; the 1.4.1 layout had
+  0.678 ns (2.194 to 2.872 ns). The clock tree stage balances the leaves on
+  placement estimates to within 0.15 ns of the registers' median. On the
+  routed wires a pad that the tree stage had put in front of an early leaf
+  came out 0.416 ns late, the line gate's 58 registers sat 0.217 ns late as
+  a whole (a long-wire repeater added 0.135 ns on one branch), and three
+  pads that the ECO had upsized for their span, with one leaf of the update
+  gate, came out 0.17 to 0.26 ns early. The clock ECO stage measures every
+  leaf on extracted wires and moves each that lies more than 0.15 ns from
+  the median: the line gate and six late leaves are fed from earlier
+  points of their trees, four early leaves get a delay cell in front of
+  their driver (two ``sg13g2_dlygate4sd1_1``, two ``sg13g2_buf_1``), and two
+  ``sg13g2_buf_8`` that the new feeds left without a load go. The
+  spread is now 0.295 ns (2.304 to 2.598 ns).
+* ``make clock-report`` fails where the spread at slow passes 0.5 ns, and
+  ``make signoff`` runs it. It fails on the 1.4.1 layout and passes on 1.4.2.
+
+.. list-table:: Main figures (sign-off unless marked)
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.1
+     - 1.4.2
+   * - setup at slow, functional
+     - +0.007 ns
+     - +0.105 ns
+   * - hold at fast
+     - +0.079 ns
+     - +0.056 ns
+   * - power on the workload (goal at most 25.0 mW)
+     - 24.821 mW
+     - 24.806 mW
+   * - operating power, line stream
+     - 58.879 mW
+     - 58.883 mW
+   * - ``core_clk`` at the registers, slow (``make clock-report``)
+     - 2.194 to 2.872 ns
+     - 2.304 to 2.598 ns
+   * - ``core_clk`` at the registers, fast (``make clock-report``)
+     - 0.865 to 1.110 ns
+     - 0.913 to 1.053 ns
+   * - hold buffers in the layout
+     - 333
+     - 333
+   * - cell area
+     - 658,279 um2
+     - 658,286 um2
+
+For the chip, the clock ECO added six cells to the 1.4.1 layout (four clock
+cells and two antenna diodes), removed two clock buffers that its new feeds
+left without a load, and rerouted the nets around them and around the moved
+feeds, 19 routings over its rounds; it locks every other cell in place.
+The Liberty models were written again, and the abstract LEF is unchanged.
+
+Open and known limits
+---------------------
+
+* Hold at fast fell from +0.079 to +0.056 ns; the worst hold path runs
+  inside the sequencer, among registers whose clocks the clock ECO moved.
+* The kit's extra DRC rules had not run to their end on the 1.4.2 GDS when
+  these notes were written.
+* The README lists the rest.
+
 Release 1.4.1
 =============
 

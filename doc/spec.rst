@@ -523,7 +523,9 @@ Inside the block the faster clock changes four things:
 * the SRAM clock is fed 1.0 to 1.5 ns early, and the port and SRAM budgets are
   derived again at 7.692 ns (Budgets),
 * every clock net keeps the fanout limit of eight, and the gated branches of
-  ``core_clk`` are balanced to one mean after the split. In release 1.3 the
+  ``core_clk`` are balanced to one mean after the split; from release 1.4.2
+  a clock ECO on the routed database moves every leaf that lies more than
+  0.15 ns from the registers' median at slow. In release 1.3 the
   clock reached the registers between 2.064 and 3.069 ns at the slow corner
   (``make clock-report`` on the 1.3 layout), a spread that a 7.692 ns period
   cannot afford.
@@ -791,8 +793,8 @@ each chain the buffers between the first and the last give way to delay cells
 of the same delay at slow (31 buffers to 15 cells, 13 of which stay once the
 branch balance has run again). Sign-off's clock group
 fell from 5.04 mW (run r20) to 4.34 mW, and the workload's power from 25.585
-to 24.895 mW. The layout of release 1.4.1 draws 24.821 mW on the same
-workload (run r22). The release notes give the tables.
+to 24.895 mW. The layout of release 1.4.2 draws 24.806 mW on the same
+workload (run r23). The release notes give the tables.
 
 
 Floorplan

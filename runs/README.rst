@@ -263,3 +263,15 @@ before the clock tree. Each row has a record beside this file.
      - 0 router violations, DRC (main rules) and LVS passed; extra rules 862, 0 markers
      - 658,279 um2 cells, 24.821 mW (goal 25.0 met), ``core_clk`` 2.19
        to 2.87 ns at slow (0.5 ns target missed)
+   * - r23
+     - 3f0876e (clean clone; views and record f067e82)
+     - release 1.4.2: the layout of r22 with a clock ECO stage on the
+       routed database that moves every ``core_clk`` leaf more than 0.15 ns
+       from the median at slow; sign-off and ``--release``
+     - +0.007 before the clock ECO, +0.105 (sign-off)
+     - 0 (sign-off)
+     - +0.056 (fast)
+     - 0 at global route
+     - 0 router violations, DRC (main rules) and LVS passed; extra rules not finished at this record
+     - 658,286 um2 cells, 24.806 mW (goal 25.0 met), ``core_clk`` 2.30
+       to 2.60 ns at slow (0.295)
