@@ -53,7 +53,7 @@ of its tree. On the routed wires these leaves lay outside that band:
      - a pad put in front of a leaf that was early on the tree stage's
        estimate; its input, ``clkbuf_4_15_0_core_clk_regs``, arrives at
        2.687 ns on the routed wires
-   * - ``net16406`` (5) and the line gate's seven leaves (53)
+   * - ``net16406`` (5) and the line gate's nine other leaves (53)
      - ``max_length16419`` (``sg13g2_buf_8``) and the
        ``clkbuf_3_*__f_u_line_sequencer.line_clk`` buffers
      - 2.633 to 2.763
@@ -166,8 +166,12 @@ of the datapath gate that lay at the band's late edge, over new feeds of 477
 and 293 um: that gate's leaves crowd the band's late edge (2.58 to 2.60 ns).
 
 The worst setup path is still ``u_line_sequencer.stage_valid[3]`` to
-``u_projection.sum[0][68]``, now with more margin, since the line gate's
-registers launch it 0.2 ns earlier. The stage takes about 15 minutes.
+``u_projection.sum[0][68]``. In the flow's final report its launch clock
+arrives at 2.610 ns at slow (run r22: 2.710) and its capture clock at
+2.335 ns (2.339), so it meets by 0.105 ns (0.007). ``stage_valid[3]`` is
+clocked from the free-running tree (``wire16395`` on
+``delaynet_62_core_clk``), not from the line gate; which edit of the clock
+ECO moved it was not traced. The stage takes about 15 minutes.
 
 Layout
 ------

@@ -96,7 +96,7 @@ The project needs, on the machine:
 
 - The clock ECO's second round fed two leaves of the datapath gate that lay at the band's late edge from earlier points over 477 and 293 um of new clock wire; that gate's leaves crowd the band's late edge (2.58 to 2.60 ns). The stage guesses a new feed's delay at 0.25 ns per mm; the guesses came out 0.01 to 0.06 ns early and the next round corrected them. The spread it leaves, 0.295 ns at slow, is well within the 0.5 ns target.
 - Hold at fast is +0.056 ns, down from +0.079 ns in 1.4.1. The worst hold path runs inside the sequencer, from `lines_dropped[1]` to the scan input of `clear_overflow_seen`, among the registers whose clocks the clock ECO moved (the cause was not traced further). It stays above the clock ECO's repair margin of 0.02 ns, so no hold buffer was added.
-- Setup at slow is +0.105 ns. The worst path still runs from the sequencer's `stage_valid[3]` to the projection's accumulators through a chain of 40 `sg13g2_buf_1` that the global route's repair inserted; the ECO's setup repair (sizing only) did not shorten it, and the margin comes from the line gate's earlier clock.
+- Setup at slow is +0.105 ns. The worst path still runs from the sequencer's `stage_valid[3]` to the projection's accumulators through a chain of 40 `sg13g2_buf_1` that the global route's repair inserted; the ECO's setup repair (sizing only) did not shorten it. The margin over 1.4.1 comes from the launching register's clock, which arrives 0.10 ns earlier at slow (2.610 against 2.710 ns in the flow's final report) after the clock ECO's edits on the free-running tree above it; which edit moved it was not traced.
 - Sign-off's `rtl` equivalence of this netlist left 1 of 11,802 compare points to 20,000 random cycles (`u_projection.product[1][43]`), not a full proof.
 - The routed netlist's latency run now gives the flip-flop models a 10 ps clock-to-output delay. With zero delays Icarus let registers on deeper clock branches take their drivers' new values at the same edge, and the run read coefficients one count high on the 1.4.1 layout (the release 1.4 layout happened to pass). Hold with real delays is judged by sign-off's `slack`.
 - Sign-off's faults check counts a failing extra bench as an error of `coverage`, not as a caught fault, so the two planted faults of `ttp_meet_tb` are caught through `make meet-rtl`, which runs the same bench with Verilator outside sign-off.
