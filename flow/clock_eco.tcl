@@ -13,15 +13,16 @@
 #   * a gated branch whose registers sit off the median as a whole is fed from
 #     another point of the tree of its own domain;
 #   * a leaf that arrives late is fed from an earlier point of its domain;
-#   * a leaf that arrives early gets a delay cell in front of its driver, or is
-#     fed from a later point where no delay cell fits.
+#   * a leaf that arrives early gets a delay cell in front of its driver;
+#   * a tree buffer that the new feeds leave without a load is removed.
 #
 # Each round is routed and extracted as sign-off extracts, in a session of its
-# own, since extraction drops the router's patches and the router cannot run
-# after it in the same session. A round's miss against its guess corrects the
-# next round's guess, up to three rounds. Hold and setup are then judged on the
-# extracted wires in every mode and repaired with sizing and hold buffers, and
-# routed once more where anything changed.
+# own: extraction drops the router's patches, so a round writes its database
+# before it extracts, and the next round starts from that database. A round's
+# miss against its guess corrects the next round's guess, up to three rounds.
+# Hold and setup are then judged on the extracted wires in every mode and
+# repaired with sizing and hold buffers, and routed once more where anything
+# changed.
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
