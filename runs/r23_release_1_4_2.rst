@@ -179,6 +179,11 @@ Layout
 The working build ran the two new stages from run r22's ``5_3_eco.odb`` (8
 threads). GDS sha256
 ``9e66e6e2ca37986985338efbe3379c1599553427298b491c3f04041e7c13f552``.
+A clean clone built the same GDS (every stage up to the ECO at commit
+7f2f8ca, the clock ECO stage and the final database at 3f0876e). Commit
+7b5f2dd changes the stage's comments only; the stage run again from it on
+the working build wrote a database equal to the one before, so the final
+stage did not run again and the GDS stayed the same.
 
 Clocks
 ------

@@ -15,7 +15,7 @@ The picture is the placed design of releases 1.4.1 and 1.4.2 (run r22, `make pla
 
 Function, register map (`INFO.REVISION` still reads 1), outline, pins and their order are those of 1.4.
 
-The release was built from a clean clone with an empty `build/` (`make final views`, 8 threads; cloned at 7f2f8ca, where every stage up to the ECO ran, and brought to 3f0876e before the clock ECO stage and the final database ran again; the commits between change `flow/clock_eco.tcl`, the list of `make signoff`, the views and the record, none of them an input of an earlier stage), GDS sha256 `9e66e6e2ca37986985338efbe3379c1599553427298b491c3f04041e7c13f552`. The working build gave the same sha256. On the clone at commit f067e82 (the views and `runs/signoff.csv` of this layout), `make signoff` ran the views, their check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan, spare and clock checks, all passing, and sign-off, which gave SIGNOFF PASS (32 checks passed, `frozen` and `levels` not applicable); `signoff run signoff/ttp.toml --release` on the same build then gave SIGNOFF PASS (32 checks passed with `lock` 3 of 3, `frozen` and `levels` not applicable, all 17 planted faults caught, `record` 16 of 16). `make signoff` on the working build gave the same. The figures below come from run r23 unless marked. Release 1.4.1 rebuilds from commit 245aab1 (GDS `9b111ce4...`, run r22) and release 1.4 from commit 5d3c0de (GDS `b59c3aeb...`), each with `make final views` on a clean clone; the clock ECO stage is not in either.
+The release was built from a clean clone with an empty `build/` (`make final views`, 8 threads; cloned at 7f2f8ca, where every stage up to the ECO ran, and brought to 3f0876e before the clock ECO stage and the final database ran again; the commits between change `flow/clock_eco.tcl`, the list of `make signoff`, the views and the record, none of them an input of an earlier stage), GDS sha256 `9e66e6e2ca37986985338efbe3379c1599553427298b491c3f04041e7c13f552`. The working build gave the same sha256. On the clone at commit f067e82 (the views and `runs/signoff.csv` of this layout), `make signoff` ran the views, their check, the chip-level trial, latency, throughput, four-state, scan shift, the floorplan, spare and clock checks, all passing, and sign-off, which gave SIGNOFF PASS (32 checks passed, `frozen` and `levels` not applicable); `signoff run signoff/ttp.toml --release` on the same build then gave SIGNOFF PASS (32 checks passed with `lock` 3 of 3, `frozen` and `levels` not applicable, all 17 planted faults caught, `record` 16 of 16). `make signoff` on the working build gave the same. Commit 7b5f2dd changes only the clock ECO stage's comments; the stage run again from it on the working build wrote the same database, so the GDS is unchanged. The figures below come from run r23 unless marked. Release 1.4.1 rebuilds from commit 245aab1 (GDS `9b111ce4...`, run r22) and release 1.4 from commit 5d3c0de (GDS `b59c3aeb...`), each with `make final views` on a clean clone; the clock ECO stage is not in either.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
