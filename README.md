@@ -4,11 +4,11 @@
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed design of releases 1.4.1 and 1.4.2 (run r22, `make place-image`; the clock ECO of 1.4.2 adds six cells after placement), cells coloured by unit and the 55 spare-cell clusters ringed in red; `runs/layout_routed.png` shows the routed layout of release 1.4.2 (run r23). The SRAMs stand at the periphery: spectrum 0 and 1 in the north corners with basis 0 between them, basis 1 and 2 turned on the west and east edges, every pin edge facing the centre. All 194 signal pins are on the south edge.
+The picture is the placed design of releases 1.4.1 and 1.4.2 (run r22, `make place-image`; the clock ECO of 1.4.2 adds six cells and removes two after placement), cells coloured by unit and the 55 spare-cell clusters ringed in red; `runs/layout_routed.png` shows the routed layout of release 1.4.2 (run r23). The SRAMs stand at the periphery: spectrum 0 and 1 in the north corners with basis 0 between them, basis 1 and 2 turned on the west and east edges, every pin edge facing the centre. All 194 signal pins are on the south edge.
 
 ## Status
 
-**Release 1.4.2, the 130 MHz grade: the RTL of release 1.4.1 with `core_clk`'s leaves balanced again on the routed layout. Signed off by sign-off, and every target of the project met.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns.
+**Release 1.4.2, the 130 MHz grade: the RTL of release 1.4.1 with `core_clk`'s leaves balanced again on the routed layout. Signed off by sign-off; every target of the project is met but one that is still open: the kit's extra DRC rules had not finished on this GDS (Open items).** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns.
 
 - Release 1.4.1 mended two faults of the control interface in the RTL. A W1C clear of `FRAMING_ERROR` or `RESULT_OVERFLOW` reaches the core for two core edges and now clears at the first only, so an event on either edge leaves the bit set. The AXI4-Lite slave takes a request only at an edge where its valids are high with its ready, so a request withdrawn in the master's reset is neither carried out nor answered. `tb/ttp_meet_tb.sv` tests both from the pins in three runs, which fail on the 1.4 RTL; sign-off runs it as an extra bench in `coverage` and `mutants`, and `make meet-rtl` runs it for the planted faults.
 - Release 1.4.2 keeps that RTL, synthesis, placement, tree and routing, and adds a clock ECO stage on the routed database (`flow/clock_eco.tcl`). On extracted wires it moves every leaf of `core_clk` whose registers lie more than 0.15 ns from the median at slow, the band that the clock tree stage aims at: the line gate and four late leaves fed from earlier points of their trees and four early leaves put behind a delay cell in its first round, and two more late datapath leaves in its second; the two `sg13g2_buf_8` that the new feeds left without a load were removed. The spread at the registers at slow went from 0.678 ns to 0.295 ns, and `make clock-report` now fails on a spread over 0.5 ns (it fails on the 1.4.1 layout).
