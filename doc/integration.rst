@@ -31,9 +31,8 @@ own scripts, all of which passed, and sign-off, which gave SIGNOFF PASS with
 ``signoff run signoff/ttp.toml --release`` gave SIGNOFF PASS. The power goal
 is met there at 24.806 mW against 25.0 mW. ``make signoff`` on the working
 build gave the same. Sign-off leaves the kit's extra DRC rules out for a
-block of this size; their own run on the 1.4.1 GDS ran 862 rules with no
-marker, and on the 1.4.2 GDS it had not finished when these notes were
-written. ``make clock-report``, ``make ir-feeds`` and
+block of this size, and their own run on this GDS ran 862 rules with no
+marker. ``make clock-report``, ``make ir-feeds`` and
 the operating window's power and IR ran on the working build.
 
 Release 1.4.2

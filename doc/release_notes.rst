@@ -21,9 +21,9 @@ the clock ECO stage and the final database at 3f0876e), GDS sha256
 signoff`` gave SIGNOFF PASS (32 checks passed) with every own script
 passing, ``make clock-report`` among them, and ``signoff run
 signoff/ttp.toml --release`` gave SIGNOFF PASS (32 checks passed, ``lock``
-3 of 3, all 17 planted faults caught). The kit's extra DRC rules had not
-run to their end on this GDS when these notes were written; they passed on
-the 1.4.1 GDS.
+3 of 3, all 17 planted faults caught). The kit's extra DRC rules
+(``signoff/ttp_extra_rules.toml``) ran 862 rules on the release GDS with no
+marker.
 
 Mended
 ------
@@ -88,8 +88,6 @@ Open and known limits
 
 * Hold at fast fell from +0.079 to +0.056 ns; the worst hold path runs
   inside the sequencer, among registers whose clocks the clock ECO moved.
-* The kit's extra DRC rules had not run to their end on the 1.4.2 GDS when
-  these notes were written.
 * The README lists the rest.
 
 Release 1.4.1

@@ -272,6 +272,6 @@ before the clock tree. Each row has a record beside this file.
      - 0 (sign-off)
      - +0.056 (fast)
      - 0 at global route
-     - 0 router violations, DRC (main rules) and LVS passed; extra rules not finished at this record
+     - 0 router violations, DRC (main rules) and LVS passed; extra rules 862, 0 markers
      - 658,286 um2 cells, 24.806 mW (goal 25.0 met), ``core_clk`` 2.30
        to 2.60 ns at slow (0.295)

@@ -290,8 +290,12 @@ Sign-off
    * - the kit's extra DRC rules (``signoff run
        signoff/ttp_extra_rules.toml --only drc`` on a copy of this
        layout's ``final.odb``, ``final.gds`` and ``1_synth.v``)
-     - started with the GDS at 16:06 UTC; not finished when this record
-       was written
+     - started with the GDS at 16:06 UTC; ``PASS drc 3 of 3 items passed,
+       10757 s``, ``deck ran 862 KLayout rules``, no shape of the database
+       missing from the GDS; density not checked, the SRAMs black boxes
+   * - ``bash .ci/run`` (clean clone of 65bd239, ``CI=true``, empty
+       ``HOME``, no other variable set)
+     - exit 0 in 6 min 52 s
 
 The layout of the second version of the stage (GDS ``10e216e6...``) had
 passed ``--release`` on a clean clone (31 passed; ``lock`` not applicable

@@ -8,7 +8,7 @@ The picture is the placed design of releases 1.4.1 and 1.4.2 (run r22, `make pla
 
 ## Status
 
-**Release 1.4.2, the 130 MHz grade: the RTL of release 1.4.1 with `core_clk`'s leaves balanced again on the routed layout. Signed off by sign-off; every target of the project is met but one that is still open: the kit's extra DRC rules had not finished on this GDS (Open items).** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns.
+**Release 1.4.2, the 130 MHz grade: the RTL of release 1.4.1 with `core_clk`'s leaves balanced again on the routed layout. Signed off by sign-off, and every target of the project met.** `core_clk` runs at 7.692 ns and `ctrl_clk` at 15.384 ns.
 
 - Release 1.4.1 mended two faults of the control interface in the RTL. A W1C clear of `FRAMING_ERROR` or `RESULT_OVERFLOW` reaches the core for two core edges and now clears at the first only, so an event on either edge leaves the bit set. The AXI4-Lite slave takes a request only at an edge where its valids are high with its ready, so a request withdrawn in the master's reset is neither carried out nor answered. `tb/ttp_meet_tb.sv` tests both from the pins in three runs, which fail on the 1.4 RTL; sign-off runs it as an extra bench in `coverage` and `mutants`, and `make meet-rtl` runs it for the planted faults.
 - Release 1.4.2 keeps that RTL, synthesis, placement, tree and routing, and adds a clock ECO stage on the routed database (`flow/clock_eco.tcl`). On extracted wires it moves every leaf of `core_clk` whose registers lie more than 0.15 ns from the median at slow, the band that the clock tree stage aims at: the line gate and four late leaves fed from earlier points of their trees and four early leaves put behind a delay cell in its first round, and two more late datapath leaves in its second; the two `sg13g2_buf_8` that the new feeds left without a load were removed. The spread at the registers at slow went from 0.678 ns to 0.295 ns, and `make clock-report` now fails on a spread over 0.5 ns (it fails on the 1.4.1 layout).
@@ -37,7 +37,7 @@ The release was built from a clean clone with an empty `build/` (`make final vie
 | Size | about 32,000 cells placed | 45,127 synthesized cells, 658,286 um2 of cells | sign-off `size` |
 | Static IR drop | at most 3% per rail | 0.052% (0.62 mV) worst rail at the 200 um TopMetal2 feed at 24.81 mW; 0.063% at the operating 58.88 mW | sign-off `ir`, `power` |
 | Routing, DRC, LVS, antennas | clean, no waiver | 0 router violations, DRC (main rules) and LVS passed, antennas passed | sign-off |
-| Kit's extra DRC rules | clean | **not finished on the 1.4.2 GDS** (the run takes about 3 h); on the 1.4.1 GDS, which differs only where the clock ECO worked: 862 rules, 0 markers | `signoff/ttp_extra_rules.toml` |
+| Kit's extra DRC rules | clean | 862 rules, 0 markers on the release GDS (10,757 s) | `signoff/ttp_extra_rules.toml` |
 | Hand-off views | readable by the tools that consume them | views check 0 failed; chip-level trial PASS | `make views-check`, `make chip-trial` |
 | Release 1.3 rebuild | its sha256 | `27593929...` found again | `make release-1.3`, run r18 |
 | Release 1.4 rebuild | its sha256 | `b59c3aeb...` found again from a clean clone of 5d3c0de, 24.895 mW | `make final views`, sign-off `power`, run r22 |
@@ -108,4 +108,4 @@ The project needs, on the machine:
 - Review findings Z1 and Z2 (the next metal change) stay open, as do W2, W3, F2 and F3.
 - The gate-level runs of `make throughput` and `make latency` have no cell delays (the latency run gives its flip-flops 10 ps), and the Verilator netlist run is two-state. Only seed 1 was run.
 - The hand-off views have known limits, listed in the integration notes (Limitations). The chip-level trial has no DRC or LVS with the kit's decks and no chip clock tree, and it drops path exceptions that lie wholly inside the block.
-- The kit's extra DRC rules have not run to their end on the 1.4.2 GDS; they passed on the 1.4.1 GDS (862 rules, no marker). The density rules were not checked, and the block carries no metal fill. Sign-off's own DRC runs the main rules only for a block of this size. The 1.4 release layout never got the extra rules' run (only its candidate of run r20 did).
+- The density rules were not checked, and the block carries no metal fill. Sign-off's own DRC runs the main rules only for a block of this size; the kit's extra rules ran on their own, once, on the release GDS. The 1.4 release layout never got the extra rules' run (only its candidate of run r20 did).
