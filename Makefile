@@ -28,7 +28,7 @@ early: $(FLOW_OUT)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(FLOW_OUT)/3_place.odb --out build/signoff/early
 
 # Every stage to GDS from a clean checkout, then the sign-off command and the own scripts
-signoff: final views views-check chip-trial latency throughput fourstate scan-shift check-floorplan spare-check clock-report
+signoff: final views views-check chip-trial latency throughput fourstate scan-shift check-floorplan spare-check clock-report diode-check antenna-strict
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 clean:

@@ -6,7 +6,7 @@ PYTHON ?= python3
 # FLOW_OUT can name a saved run (make throughput FLOW_OUT=build/r03). A missing netlist fails.
 CHECKS_NETLIST = $(FLOW_OUT)/final.v
 
-.PHONY: meet-rtl operating-window operating-power ir-feeds clock-report latency latency-rtl latency-netlist throughput throughput-rtl throughput-netlist fourstate scan-shift spare-check
+.PHONY: diode-check antenna-strict meet-rtl operating-window operating-power ir-feeds clock-report latency latency-rtl latency-netlist throughput throughput-rtl throughput-netlist fourstate scan-shift spare-check
 
 # Coefficient latency on the RTL and the routed netlist
 latency: latency-rtl latency-netlist
@@ -41,6 +41,22 @@ scan-shift: build/flow/final.odb
 # Spare cells against their plan, on the routed layout
 spare-check: build/flow/final.def
 	$(PYTHON) scripts/check_spares.py --def build/flow/final.def --out build/checks/spares
+
+# Antenna diodes at every SRAM input and every gate that an SRAM drives, on the routed database
+diode-check:
+	@mkdir -p build/checks/diodes
+	DIODE_DB=$(FLOW_OUT)/final.odb DIODE_OUT=build/checks/diodes \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/check_macro_diodes.tcl > build/checks/diodes/run.log 2>&1 \
+	  || { grep -E 'MISSING|macro diodes|FAIL|Error' build/checks/diodes/run.log | head -40; exit 1; }
+	@grep -E 'macro diodes|PASS' build/checks/diodes/run.log
+
+# The kit's antenna rules on the GDS with a driver or diode counted only from the metal
+# that joins it, the SRAMs' gates and wire included (over half an hour)
+ANTENNA_THREADS ?= 4
+
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds $(FLOW_OUT)/final.gds --def $(FLOW_OUT)/final.def \
+	  --threads $(ANTENNA_THREADS) --out build/checks/antenna_strict
 
 # Clock insertion delay and skew per corner, the gap between the two clocks' mean arrivals
 # (at most CLOCK_GAP_NS) and core_clk's spread at the registers at slow (at most CLOCK_SPREAD_NS)

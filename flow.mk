@@ -76,10 +76,10 @@ $(eval $(call flow_stage,3_4_trial_route.odb,trial_route.tcl,3_place.odb))
 # The clock tree, ECO and final stages also time scan shift and capture.
 FLOW_REPORT := $(FLOW_DIR)/report.tcl $(abspath constraints/shift.sdc constraints/capture.sdc)
 $(eval $(call flow_stage,4_cts.odb,cts.tcl,3_place.odb,$(FLOW_REPORT)))
-$(eval $(call flow_stage,5_1_grt.odb,global_route.tcl,4_cts.odb,$(FLOW_REPORT)))
+$(eval $(call flow_stage,5_1_grt.odb,global_route.tcl,4_cts.odb,$(FLOW_REPORT) $(FLOW_DIR)/macro_diodes.tcl))
 $(eval $(call flow_stage,5_2_route.odb,detail_route.tcl,5_1_grt.odb,$(FLOW_REPORT)))
-$(eval $(call flow_stage,5_3_eco.odb,eco.tcl,5_2_route.odb,$(FLOW_REPORT)))
-$(eval $(call flow_stage,5_4_clock.odb,clock_eco.tcl,5_3_eco.odb,$(FLOW_REPORT)))
+$(eval $(call flow_stage,5_3_eco.odb,eco.tcl,5_2_route.odb,$(FLOW_REPORT) $(FLOW_DIR)/macro_diodes.tcl))
+$(eval $(call flow_stage,5_4_clock.odb,clock_eco.tcl,5_3_eco.odb,$(FLOW_REPORT) $(FLOW_DIR)/macro_diodes.tcl))
 $(eval $(call flow_stage,final.odb,finish.tcl,5_4_clock.odb,$(FLOW_REPORT) $(FLOW_DIR)/identification.tcl))
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb

@@ -26,6 +26,7 @@
 
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 set ::clock_tree_built 1
 
 # Half-width of the band around the registers' median at slow, in ns: the tree
@@ -486,6 +487,9 @@ if {$step eq "round"} {
   puts $file $new_guesses
   close $file
 
+  # A delay cell put on an SRAM's clock pin leaves its diode on the other side
+  add_macro_diodes clock_r$round
+
   # Only the new cells move.
   set locked {}
   foreach inst [$block getInsts] {
@@ -564,6 +568,7 @@ foreach mode {shift capture} {
     repair_timing -hold -hold_margin 0.02
   }
 }
+add_macro_diodes clock
 set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

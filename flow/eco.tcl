@@ -1,6 +1,7 @@
 # Last setup and hold repairs on the routed database, timed on extracted wires
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 set ::clock_tree_built 1
 load_stage 5_2_route.odb
 set block [ord::get_db_block]
@@ -179,6 +180,9 @@ foreach mode {shift capture} {
     repair_timing -hold -hold_margin 0.08
   }
 }
+
+# A buffer put on an SRAM pin's net leaves its diode on the other side
+add_macro_diodes eco
 
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}

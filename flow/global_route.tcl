@@ -1,6 +1,7 @@
 # Global route, antenna repair and repair on the routed parasitics
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 set ::clock_tree_built 1
 load_stage 4_cts.odb
 
@@ -45,8 +46,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The clock inputs get their diodes now that the trees are built
+# The clock inputs get their diodes now that the trees are built, and so do the
+# SRAMs' pins, their clocks among them
 add_input_diodes [clock_ports] 1
+add_macro_diodes grt
+fence_new_cells
 detailed_placement
 global_connect
 
