@@ -53,10 +53,11 @@ diode-check:
 # The kit's antenna rules on the GDS with a driver or diode counted only from the metal
 # that joins it, the SRAMs' gates and wire included (over half an hour)
 ANTENNA_THREADS ?= 4
+ANTENNA_OUT ?= build/checks/antenna_strict
 
 antenna-strict:
 	$(PYTHON) scripts/antenna_strict.py --gds $(FLOW_OUT)/final.gds --def $(FLOW_OUT)/final.def \
-	  --threads $(ANTENNA_THREADS) --out build/checks/antenna_strict
+	  --threads $(ANTENNA_THREADS) --out $(ANTENNA_OUT)
 
 # Clock insertion delay and skew per corner, the gap between the two clocks' mean arrivals
 # (at most CLOCK_GAP_NS) and core_clk's spread at the registers at slow (at most CLOCK_SPREAD_NS)
