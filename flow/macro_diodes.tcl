@@ -1,12 +1,14 @@
 # Antenna diodes at the SRAMs' pins
 #
 # The router's antenna check takes an SRAM input's gate area and its own wire from
-# the SRAM's LEF and counts the whole net's driver, whichever metal joins it. In the
-# GDS the SRAM's own wire takes up to 41% of the ratio limit at its input gates, and
-# a piece of route that joins the pin only through a higher metal is judged without
-# the driver, since that metal is not yet there when the lower one is etched. An
-# output pin's driver stands inside the SRAM, so a gate that the SRAM drives is
-# judged alike. `make antenna-strict` measures this on the GDS.
+# the SRAM's LEF. The kit's antenna rules on the GDS, with the gates and wire inside
+# the SRAMs counted and a driver counted for a layer only where that layer or a
+# lower one joins it to the gate, put SRAM inputs over the limit that the router's
+# check passed. By the LEF, an SRAM input's own wire alone comes to a ratio of up
+# to 178 of the limit of 200, and a piece of route at the pin that joins its driver
+# only through a higher metal counts against that small gate without the driver.
+# An output pin's driver stands inside the SRAM, so a gate that an SRAM drives is
+# guarded alike. `make antenna-strict` measures the rule that way on the GDS.
 #
 # add_macro_diodes gives every SRAM signal input and every cell input that an SRAM
 # output drives an sg13g2_antennanp on its net, beside the pin, unless such a diode
@@ -20,7 +22,7 @@
 # (beside_pin, 12 um), and a gate's on the gate's pin. Along an SRAM's pin edge the
 # pins stand about 1 to 2 um apart, each with a diode and most with a buffer, so
 # legalizing spreads those cells over about five rows: on the placed database the
-# SRAM inputs' diodes came 12 to 43 um from their pins and the gates' 2 to 17 um.
+# SRAM inputs' diodes came 12 to 42 um from their pins and the gates' 2 to 17 um.
 # Within 45 um a piece of route that the diode doesn't yet join adds at most about
 # 45 ratio on the SRAMs' smallest input gate (0.20 um2) at Metal3's width.
 set macro_diode_reach {sram 45.0 gate 20.0}
