@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 POWER_TABLE = $(PYTHON) scripts/power_table.py
-POWER_LABEL = 1.4.1
+POWER_LABEL = 1.4.3
 POWER_13 = build/release_1_3/build
 POWER_12 = build/release_1_2/build
 

@@ -812,3 +812,44 @@ setup at slow is +0.105 ns and the workload draws 24.806 mW.
      - ``make throughput`` at 520 cycles; ``+test=workload`` and
        ``+test=vectors +case=sustained`` (lines back to back) and
        ``+test=flush`` (all pass on the RTL of commit b2d9e48)
+
+
+Antenna rules at the SRAM pins
+==============================
+
+The GDS of release 1.4.2 (run r23) was measured again (run r24) with the
+kit's antenna rules changed so that a driver or a diode counts for a layer only where that
+layer or a lower one joins it to the gate, and with the gates and wire inside
+the SRAMs' layouts counted (``make antenna-strict``). A1 is the finding. It
+is serious, because the SRAMs' inputs are thin gates on a long internal wire:
+the SRAMs' LEF gives their own Metal2 at a ratio of up to 178 against the
+limit of 200 on ``B_BIST_EN`` of the two-port SRAM, and up to 82 on the
+0.20 um2 address gates. Sign-off's antenna check and the router's both passed
+the 1.4.2 layout; the router's takes each SRAM input from the SRAMs' LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Four inputs of basis SRAMs 1 and 2 broke the rule at ratios of
+       241 to 275 against 200 (three in basis 1, one in basis 2; the
+       markers sit on the gates inside the SRAMs). The SRAM pins had no
+       diode of their own, and their tied BIST address inputs are driven by
+       tie cells that stand 464 to 600 um away, so a piece of route at such
+       a pin can join its tie cell only through a higher metal.
+     - serious
+     - An ``sg13g2_antennanp`` beside every SRAM signal input and beside
+       every cell input that an SRAM output drives, put in before the first
+       global route and again after each ECO's edits
+       (``flow/macro_diodes.tcl``).
+     - ``make antenna-strict`` on the GDS (fails on the 1.4.2 GDS with
+       these four inputs; on the 1.4.3 GDS no SRAM gate is marked) and
+       ``make diode-check`` on the routed database (fails on the 1.4.2
+       database: 1,216 of its 1,248 SRAM inputs and all 240 gates without
+       a diode in reach), both passing on the 1.4.3 layout (run r24)

@@ -14,36 +14,36 @@ them.
 The corners named below are slow (1.08 V, 125 C, maximum RC), typical
 (1.20 V, 25 C) and fast (1.32 V, -40 C, minimum RC). Timing includes 5% OCV.
 
-The figures of these notes come from run r23, the release 1.4.2 build. It is
-a clean clone built with an empty ``build/`` (``make final views``; every
-stage up to the ECO at commit 7f2f8ca, the clock ECO stage and the final
-database at 3f0876e), whose GDS has the sha256
-``9e66e6e2ca37986985338efbe3379c1599553427298b491c3f04041e7c13f552``.
-A working build of the same flow inputs gave the same GDS. A table that gives
-another release names it, and tables that the clock ECO of 1.4.2 cannot
-change (pins, straps, scan chains, spares) still name run r22, whose layout
-1.4.2 keeps but for the cells and nets that its clock ECO changed.
+The figures of these notes come from run r24, the release 1.4.3 build, and
+a table that gives another release or run names it. It is a clean clone of commit 3d82a00 built with an empty ``build/``
+(``make final views``), whose GDS has the sha256
+``adcab81a2d787cfb7439012704e69559fecccab5116702621dd0fc98d9daebaf``.
+A working build of the same flow inputs gave the same GDS. Tables of what
+this release cannot change (pins, straps, scan chains) still name run r22,
+whose floorplan, placement and scan chains 1.4.3 keeps.
 ``signoff run signoff/ttp.toml --record`` on the working build wrote the
-record of run r23 (commit f067e82). On the clean clone at that commit
-``make signoff`` ran the views, their check, the chip-level trial and the
-own scripts, all of which passed, and sign-off, which gave SIGNOFF PASS with
-32 checks passed (``frozen`` and ``levels`` not applicable), and
-``signoff run signoff/ttp.toml --release`` gave SIGNOFF PASS. The power goal
-is met there at 24.806 mW against 25.0 mW. ``make signoff`` on the working
-build gave the same. Sign-off leaves the kit's extra DRC rules out for a
-block of this size, and their own run on this GDS ran 862 rules with no
-marker. ``make clock-report``, ``make ir-feeds`` and
-the operating window's power and IR ran on the working build.
+record of run r24 (commit e586b43). On the clean clone at that commit
+``signoff run signoff/ttp.toml --release`` gave SIGNOFF PASS with 32 checks
+passed (``frozen`` and ``levels`` not applicable), and the views, their
+check, the chip-level trial and the own scripts passed there and on the
+working build. The power goal is met at 24.808 mW against 25.0 mW. Sign-off
+leaves the kit's extra DRC rules out for a block of this size; their own run
+on this GDS was started and had not finished when these notes were written.
+``make clock-report``, ``make ir-feeds``, ``make revision-trial`` and the
+operating window's power and IR ran on the working build.
 
-Release 1.4.2
+Release 1.4.3
 =============
 
-Release 1.4.2 keeps the RTL of release 1.4.1, which mends two faults of
-release 1.4, and the 1.4.1 layout up to the routed database; a clock ECO on
-that database then balances ``core_clk``'s leaves again. For the chip, the
-outline, pins, pin order, supply straps, register map and function otherwise
-are those of 1.4, and ``INFO`` still reads 0x0000_0013. The two mends of
-1.4.1 are:
+Release 1.4.3 keeps the RTL of release 1.4.1, which mends two faults of
+release 1.4, and the 1.4.1 layout up to the clock trees. From the global
+route on the layout is new: every SRAM signal input and every cell input
+that an SRAM output drives has an antenna diode beside its pin, since the
+1.4.2 GDS broke the antenna rule at four SRAM inputs once the SRAMs' own
+gates and wire are counted (release notes). The clock ECO of 1.4.2 runs on
+the new routing. For the chip, the outline, pins, pin order, supply straps,
+register map and function are those of 1.4, and ``INFO`` still reads
+0x0000_0013. The two mends of 1.4.1 are:
 
 * A W1C clear of ``STATUS.FRAMING_ERROR`` or ``STATUS.RESULT_OVERFLOW`` now
   acts on the first of the two core edges of the clear pulse, so an event at
@@ -53,17 +53,17 @@ are those of 1.4, and ``INFO`` still reads 0x0000_0013. The two mends of
   handshake edge. A request that the master withdraws in its own reset is
   neither carried out nor answered.
 
-What changes for the chip against 1.4:
+What changes for the chip against 1.4.2:
 
-* A mask set. The layout is new, so a chip that holds 1.4 or an earlier block
-  needs every mask again.
+* A mask set. The layout is new from the global route, so a chip that holds
+  1.4.2 or an earlier block needs every mask again.
 * Timing models and abstract. The Liberty models, the parasitics and the
   abstract LEF were written again from the new layout. Every pin shape and
   strap is that of 1.4. Only the Metal2 wire that each pin carries into the
   block follows the new routing (Hand-off views).
 * Figures. Power, clock arrivals, slacks and IR drop are those of the new
-  layout, as measured in run r23 and given below. The spread of ``core_clk``
-  at the registers is 0.295 ns at slow, within the 0.5 ns target
+  layout, as measured in run r24 and given below. The spread of ``core_clk``
+  at the registers is 0.303 ns at slow, within the 0.5 ns target
   (Insertion delay).
 
 What 1.4 changed from 1.3 still holds:
@@ -72,9 +72,9 @@ What 1.4 changed from 1.3 still holds:
   The external delays at the ports are those of 1.3, so the chip's part of
   each port budget stays the same and the block keeps less inside (Port
   budgets).
-* Power. The block draws 24.81 mW on the sign-off workload (24.82 mW in
-  1.4.1, 24.89 mW in 1.4, 22.25 mW in 1.3 at 117 MHz) and 58.88 mW while the
-  line stream runs (58.88 mW in 1.4.1, 59.02 mW in 1.4, 52.34 mW in 1.3).
+* Power. The block draws 24.81 mW on the sign-off workload (24.81 mW in
+  1.4.2, 24.89 mW in 1.4, 22.25 mW in 1.3 at 117 MHz) and 58.90 mW while the
+  line stream runs (58.88 mW in 1.4.2, 59.02 mW in 1.4, 52.34 mW in 1.3).
   The second figure is the one for the chip's power budget while the
   detector takes data. It is sign-off's power over the window of the workload run from the first line's first beat to the
   last word of the last result group (``signoff/ttp_operating.toml``, 142.09
@@ -84,65 +84,67 @@ What 1.4 changed from 1.3 still holds:
   2.0 mW in 1.4 and 2.1 mW in 1.3).
 * Clock arrivals. The clock tree stage balances the gated and free branches
   of ``core_clk`` to one mean, a clock ECO on the routed database holds
-  every leaf within 0.15 ns of the registers' median at slow (1.4.2), and
+  its leaves within about 0.15 ns of the registers' median at slow (from
+  1.4.2; 0.153 ns on the 1.4.3 layout), and
   the SRAM clocks run about 1.2 ns ahead of the registers at slow (Insertion
   delay). The chip balances to the mean
   arrival, as before.
 
 The table gives sign-off's power by group at the typical corner, for 1.3 from
-run r18 (``make release-1.3``), for 1.4 from run r21 and for 1.4.2 from run
-r23, each release on its own workload and window. The 1.4.2 workload figures
+run r18 (``make release-1.3``), for 1.4 from run r21 and for 1.4.3 from run
+r24, each release on its own workload and window. The 1.4.3 workload figures
 are those of the ``--record`` run of the working build, split into groups by
-``scripts/power_table.py``. The 1.4.2 operating figures are ``signoff run
-signoff/ttp_operating.toml --only power`` on the same build. Against 1.4.1
-(run r22) only the clock trees changed, by -0.015 mW on the workload and
-+0.002 mW on the line stream.
+``scripts/power_table.py`` (``make power-table``). The 1.4.3 operating
+figures are ``signoff run signoff/ttp_operating.toml --only power`` on the
+same build (``make operating-power``, ``make operating-table``). Against
+1.4.2 (run r23, 24.806 and 58.883 mW) the workload rose by 0.002 mW and the
+line stream by 0.016 mW.
 
-.. list-table:: Power by group, mW (sign-off, typical corner, runs r18, r21 and r23)
+.. list-table:: Power by group, mW (sign-off, typical corner, runs r18, r21 and r24; 1.4.3 to the uW)
    :header-rows: 1
 
    * - Group
      - Workload 1.3
      - Workload 1.4
-     - Workload 1.4.2
+     - Workload 1.4.3
      - Operating 1.3
      - Operating 1.4
-     - Operating 1.4.2
+     - Operating 1.4.3
    * - clock trees and gates
      - 3.89
      - 4.34
-     - 4.26
+     - 4.256
      - 6.99
      - 8.21
-     - 8.14
+     - 8.145
    * - flip-flops
      - 5.35
      - 6.45
-     - 6.46
+     - 6.465
      - 11.63
      - 14.13
-     - 14.10
+     - 14.119
    * - logic
      - 3.30
      - 3.32
-     - 3.31
+     - 3.304
      - 7.84
      - 7.91
-     - 7.87
+     - 7.866
    * - SRAMs
      - 9.70
      - 10.78
-     - 10.78
+     - 10.782
      - 25.88
      - 28.77
-     - 28.76
+     - 28.769
    * - total
      - 22.25
      - 24.89
-     - 24.81
+     - 24.808
      - 52.34
      - 59.02
-     - 58.88
+     - 58.899
 
 
 Clocks
@@ -172,24 +174,25 @@ backbone's registers. The port budgets count from that edge. If the chip
 balances only to the pins, the backbone's short paths into the block will fail
 hold by about the insertion delay.
 
-The table is ``make clock-report`` on the layout of run r23, on the extracted
+The table is ``make clock-report`` on the layout of run r24, on the extracted
 parasitics scaled per corner as in sign-off. The register rows count the
 registers only, and the 3,282 registers of ``core_clk`` include the 110 spare
 flip-flops. The eight SRAM clock pins are fed early on purpose, about 1.2 ns
-ahead of the registers at slow (0.73 ns at typical, 0.47 ns at fast), to give
+ahead of the registers at slow (0.75 ns at typical, 0.48 ns at fast), to give
 the SRAM reads time within the 7.692 ns period. They need nothing from the
 chip.
 
-The spread of ``core_clk`` at slow is 0.295 ns (2.304 to 2.598 ns), within
-the target of 0.5 ns (1.4: 0.451 ns, 1.3: 1.0 ns). The clock tree stage
+The spread of ``core_clk`` at slow is 0.303 ns (2.304 to 2.607 ns), within
+the target of 0.5 ns (1.4.2: 0.295 ns, 1.4: 0.451 ns, 1.3: 1.0 ns). The clock tree stage
 balances the leaves on placement estimates, and a clock ECO on the routed
 database moves every leaf whose extracted arrival lies more than 0.15 ns
-from the registers' median at slow. The registers on port paths stay within sign-off's bound of
+from the registers' median at slow; on this layout it stopped after its
+three rounds with leaves up to 0.153 ns after the median. The registers on port paths stay within sign-off's bound of
 0.5 ns from the mean, so the port budgets hold. At slow, sign-off's ``clocks``
-check found the 155 port registers of ``core_clk`` within 0.401 ns of the mean
-and the 88 of ``ctrl_clk`` within 0.063 ns.
+check found the 155 port registers of ``core_clk`` within 0.134 ns of the mean
+and the 88 of ``ctrl_clk`` within 0.060 ns.
 
-.. list-table:: Clock arrival, run r23 (release 1.4.2, ``make clock-report``, ns)
+.. list-table:: Clock arrival, run r24 (release 1.4.3, ``make clock-report``, ns)
    :header-rows: 1
 
    * - Corner
@@ -204,78 +207,78 @@ and the 88 of ``ctrl_clk`` within 0.063 ns.
      - registers
      - 3,282
      - 2.304
-     - 2.463
-     - 2.598
+     - 2.461
+     - 2.607
    * - slow
      - ``core_clk``
      - SRAM clock pins
      - 8
-     - 0.989
-     - 1.277
-     - 1.435
+     - 0.949
+     - 1.244
+     - 1.408
    * - slow
      - ``ctrl_clk``
      - registers
      - 142
-     - 2.396
-     - 2.461
+     - 2.398
+     - 2.459
      - 2.495
    * - typical
      - ``core_clk``
      - registers
      - 3,282
-     - 1.403
-     - 1.517
-     - 1.604
+     - 1.412
+     - 1.518
+     - 1.607
    * - typical
      - ``core_clk``
      - SRAM clock pins
      - 8
-     - 0.634
-     - 0.791
-     - 0.873
+     - 0.603
+     - 0.772
+     - 0.861
    * - typical
      - ``ctrl_clk``
      - registers
      - 142
-     - 1.484
-     - 1.528
+     - 1.485
+     - 1.527
      - 1.551
    * - fast
      - ``core_clk``
      - registers
      - 3,282
      - 0.913
-     - 0.990
-     - 1.053
+     - 0.991
+     - 1.054
    * - fast
      - ``core_clk``
      - SRAM clock pins
      - 8
-     - 0.437
-     - 0.521
-     - 0.560
+     - 0.411
+     - 0.508
+     - 0.555
    * - fast
      - ``ctrl_clk``
      - registers
      - 142
-     - 1.001
-     - 1.026
-     - 1.043
+     - 1.002
+     - 1.025
+     - 1.042
 
 The mean register arrival of ``core_clk`` minus that of ``ctrl_clk`` is
-0.003 ns at slow, -0.010 ns at typical and -0.036 ns at fast, so the offset at
+0.002 ns at slow, -0.009 ns at typical and -0.034 ns at fast, so the offset at
 the pins is in effect the offset at the registers. The trees hold 3
 ``sg13g2_buf_16``, 423 ``sg13g2_buf_8``, 420 ``sg13g2_buf_4``, 42
-``sg13g2_buf_2`` and 6 ``sg13g2_buf_1`` on ``core_clk`` and 37
+``sg13g2_buf_2`` and 9 ``sg13g2_buf_1`` on ``core_clk`` and 37
 ``sg13g2_buf_8``, 12 ``sg13g2_buf_4`` and one ``sg13g2_buf_1`` on
-``ctrl_clk``, with 20 clock gates (17 and 3). ``core_clk`` also holds seven
-delay cells (three ``sg13g2_dlygate4sd1_1``, two ``sg13g2_dlygate4sd2_1`` and
-two ``sg13g2_dlygate4sd3_1``); the clock ECO added two of the
-``sg13g2_dlygate4sd1_1`` and two of the ``sg13g2_buf_1`` and removed two
+``ctrl_clk``, with 20 clock gates (17 and 3). ``core_clk`` also holds nine
+delay cells (five ``sg13g2_dlygate4sd1_1``, two ``sg13g2_dlygate4sd2_1`` and
+two ``sg13g2_dlygate4sd3_1``); the clock ECO added four of the
+``sg13g2_dlygate4sd1_1`` and five of the ``sg13g2_buf_1`` and removed two
 ``sg13g2_buf_8`` that its new feeds left without a load. The layout holds
-333 hold buffers: 178 from the clock tree stage, 102 from the global route
-and 53 from the ECO, none from the clock ECO.
+349 hold buffers: 178 from the clock tree stage, 104 from the global route
+and 67 from the ECO, none from the clock ECO.
 
 The Liberty models carry the insertion delay of each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, for the chip's clock
@@ -332,7 +335,7 @@ external delays are those of release 1.3. At 130 MHz the block keeps the
 rest of the period less the uncertainty, which is the last column and is
 derived in the specification (Budgets).
 
-.. list-table:: Functional mode at 130 MHz, constraints of releases 1.4 to 1.4.2
+.. list-table:: Functional mode at 130 MHz, constraints of releases 1.4 to 1.4.3
    :header-rows: 1
 
    * - Ports
@@ -391,14 +394,14 @@ derived in the specification (Budgets).
      - 7.692
      - 7.19
 
-Sign-off of run r23 met every port at every corner. Its slack items name the
+Sign-off of run r24 met every port at every corner. Its slack items name the
 worst output path of each corner and the worst path overall, but give no
-separate item for inputs. At slow the worst output setup slack is 0.968 ns
-(``scan_out[6]``) and the worst output hold slack 0.393 ns (``res_tdata[0]``).
-The output hold slack falls to 0.229 ns at typical and to 0.131 ns at fast, on
+separate item for inputs. At slow the worst output setup slack is 0.831 ns
+(``scan_out[6]``) and the worst output hold slack 0.372 ns (``res_tdata[0]``).
+The output hold slack falls to 0.220 ns at typical and to 0.127 ns at fast, on
 the same port. The worst setup path of the block starts at an input only at
-typical and fast (``res_tready``, 1.792 and 2.475 ns). At slow it lies inside
-the block (0.105 ns). Slacks of the pixel and AXI4-Lite inputs on their own
+typical and fast (``res_tready``, 1.799 and 2.469 ns). At slow it lies inside
+the block (0.113 ns). Slacks of the pixel and AXI4-Lite inputs on their own
 are not in the sign-off report, and we give none here.
 
 ``scan_en`` and ``scan_mode`` must be held at 0 in functional mode. The
@@ -443,41 +446,42 @@ That gives 7 VDD rows and 6 VSS rows, or 168 VDD and 150 VSS feed points, and
 sign-off's IR check feeds the block at exactly these points. A finer grid can
 only help. A coarser one must be checked again, because the drop grows with
 the pitch, as the table shows. Each row is sign-off's ``ir`` check alone on the
-build of run r23 (GDS ``9e66e6e2...``), run by ``make ir-feeds`` with that
+build of run r24 (GDS ``adcab81a...``), run by ``make ir-feeds`` with that
 feed and the power of the sign-off workload. The 600 um grid puts VDD at
 150 um and VSS at 450 um above the south edge (48 and 50 feed points).
 
-.. list-table:: Static IR drop with different feeds, run r23 (``make ir-feeds``, sign-off workload, release 1.4 from run r21 in brackets)
+.. list-table:: Static IR drop with different feeds, run r24 (``make ir-feeds``, sign-off workload, release 1.4 from run r21 in brackets)
    :header-rows: 1
 
    * - Feed
      - VDD
      - VSS
    * - TopMetal2 crossings, each net every 200 um
-     - 0.038% (0.457 mV) [0.040%]
-     - 0.052% (0.620 mV) [0.048%]
+     - 0.035% (0.418 mV) [0.040%]
+     - 0.052% (0.625 mV) [0.048%]
    * - every strap fed along its whole length
-     - 0.035% (0.424 mV) [0.040%]
-     - 0.048% (0.581 mV) [0.045%]
+     - 0.034% (0.412 mV) [0.040%]
+     - 0.049% (0.586 mV) [0.045%]
    * - TopMetal2 crossings, each net every 600 um
-     - 0.063% (0.758 mV) [0.062%]
-     - 0.075% (0.895 mV) [0.071%]
+     - 0.063% (0.759 mV) [0.062%]
+     - 0.075% (0.899 mV) [0.071%]
 
 The block draws about the same as 1.4 on the sign-off workload (24.81 mW
-against 24.89 mW), and every drop is within 0.005 percentage points of 1.4's.
-The worst points are delay buffers of ``core_clk`` and, for VDD with the
-600 um feed, the basis 0 SRAM.
+against 24.89 mW), and every drop is within 0.006 percentage points of 1.4's.
+The worst points are clock tree delay cells (``delaybuf_41_core_clk`` for
+VSS, ``clock_delay_616527`` for VDD) and, for VDD with the 600 um feed, the
+basis 0 SRAM.
 
 The static IR budget is 3% per rail (36 mV at 1.2 V). The block's part, from
 its TopMetal1 straps down to the cells with the 200 um feed above, is given
 for two loads. Sign-off's ``ir`` check takes the power of the whole workload
 run (24.8 mW), which is the first row of the table. While the line stream runs
-the block draws 58.9 mW (Release 1.4.2), and the ``ir`` check of the operating
+the block draws 58.9 mW (release 1.4.3), and the ``ir`` check of the operating
 configuration gives the drop at that power with the same 200 um feed. The
 chip must allow for the operating figure, and what is left of the 3% is its
 share for its grid down to the block's straps.
 
-.. list-table:: Static IR drop at the 200 um feed, run r23
+.. list-table:: Static IR drop at the 200 um feed, run r24
    :header-rows: 1
 
    * - Load
@@ -486,16 +490,17 @@ share for its grid down to the block's straps.
      - VSS
    * - sign-off workload (``make ir-feeds``)
      - 24.81
-     - 0.038% (0.457 mV)
-     - 0.052% (0.620 mV)
+     - 0.035% (0.418 mV)
+     - 0.052% (0.625 mV)
    * - line stream (``signoff/ttp_operating.toml``)
-     - 58.88
-     - 0.049% (0.588 mV)
-     - 0.063% (0.753 mV)
+     - 58.90
+     - 0.046% (0.548 mV)
+     - 0.063% (0.760 mV)
 
-With both loads the worst point of each rail is a delay buffer of
-``core_clk``, ``delaybuf_41_core_clk`` for VSS and ``delaybuf_16_core_clk``
-for VDD. The line stream's figures are ``signoff run
+With both loads the worst point of VSS is ``delaybuf_41_core_clk``, a delay
+buffer of ``core_clk``, and that of VDD a delay cell of the clock trees
+(``clock_delay_616527`` with the workload, ``clock_delay_116522`` with the
+line stream). The line stream's figures are ``signoff run
 signoff/ttp_operating.toml --only power,ir`` on the working build. The other
 two feeds were run with the workload's power only.
 
@@ -679,8 +684,8 @@ spare flip-flop or the clock gate is taken into use. From release 1.3 the
 spare flip-flops hang on existing ``core_clk`` leaves, mostly behind the
 design's clock gates, and are held in reset, so they draw little clock power.
 The spare clock gate is tied off whole. No spare is on a scan chain, and the
-views carry them as ordinary cells. None is in use in release 1.4.2, and
-``make spare-check`` on run r23 found all 1,155 spares of the 55 clusters on
+views carry them as ordinary cells. None is in use in release 1.4.3, and
+``make spare-check`` on run r24 found all 1,155 spares of the 55 clusters on
 their plan, with the 110 spare flip-flops on 88 leaves of ``core_clk``, 83 of
 them behind a clock gate of the design. The check follows the clock trees
 through delay cells since commit ba3c582.
@@ -756,8 +761,9 @@ The abstract starts from OpenROAD's ``write_abstract_lef``, which covers each
 layer from Metal1 to TopMetal1 with one rectangle. ``scripts/abstract_lef.py``
 then reads ``final.gds`` and gives each signal pin the metal of its own net
 that touches it on the pin's layer, that is the Metal2 wire from the pin up to
-its first via. In run r22 that wire reaches 9.4 um or less into the block for
-111 of the 194 signal pins, and at most 32.1 um, at ``core_clk``. Every
+its first via. In run r24, as in run r22, that wire reaches 9.4 um or less
+into the block for 111 of the 194 signal pins, and at most 32.1 um, at
+``core_clk`` (counted from the LEF's rectangles). Every
 obstruction keeps the layer's extent but stays the layer's minimum spacing
 away from each pin and strap (0.21 um on Metal2, 1.64 um on TopMetal1). On
 Metal3 it also leaves room above each signal pin for the largest pad of the
@@ -799,10 +805,10 @@ together with ``ttp.v`` and the SPEF. Sign-off picks the register for each
 corner, which is why the input ports' hold at fast can read a few ps better
 with the SDC view than in sign-off (3.5 ps on the views of release 1.1).
 
-The functional netlist ``ttp.v`` leaves out the 319,343 fill and decap cells
-of run r23 and keeps its 211 antenna diodes, which are connected, so it holds
-49,328 instances. The supply netlist ``ttp_pg.v`` keeps every placed instance
-(368,671).
+The functional netlist ``ttp.v`` leaves out the 317,275 fill and decap cells
+of run r24 and keeps its 1,656 antenna diodes, which are connected, so it
+holds 50,761 instances. The supply netlist ``ttp_pg.v`` keeps every placed
+instance (368,036).
 
 Using the timing models
 -----------------------
@@ -816,12 +822,12 @@ clock arrival at the pin, so a chip timed to the pin alone sees the hold
 requirement of the model figures below in full.
 
 These are the model's figures for a rising input or output against the rising
-clock edge, with 20 fF on the outputs, from the views check of run r23 (the
+clock edge, with 20 fF on the outputs, from the views check of run r24 (the
 ``model_CORNER.log`` files of its work folder), and the clock tree arcs of
 the clock pins (rising) as written in ``ttp_slow.lib``, ``ttp_typ.lib`` and
 ``ttp_fast.lib``.
 
-.. list-table:: Model figures, run r23 (release 1.4.2, ns)
+.. list-table:: Model figures, run r24 (release 1.4.3, ns)
    :header-rows: 1
 
    * - Figure
@@ -829,57 +835,57 @@ the clock pins (rising) as written in ``ttp_slow.lib``, ``ttp_typ.lib`` and
      - Typical
      - Fast
    * - ``px_data[0]`` setup
-     - -1.195
-     - -0.713
-     - -0.440
+     - -1.200
+     - -0.720
+     - -0.448
    * - ``px_data[0]`` hold
-     - 1.272
-     - 0.756
-     - 0.469
+     - 1.276
+     - 0.763
+     - 0.477
    * - ``res_tvalid`` clock to output
-     - 2.981
-     - 1.856
-     - 1.233
+     - 2.986
+     - 1.860
+     - 1.236
    * - ``res_tdata[0]`` clock to output
-     - 2.821
-     - 1.748
-     - 1.145
+     - 2.798
+     - 1.740
+     - 1.143
    * - ``axil_awaddr[2]`` setup
-     - -1.266
-     - -0.838
-     - -0.602
+     - -1.264
+     - -0.837
+     - -0.601
    * - ``axil_awaddr[2]`` hold
-     - 1.350
-     - 0.887
-     - 0.633
+     - 1.347
+     - 0.885
+     - 0.632
    * - ``axil_rdata[0]`` clock to output
-     - 3.097
-     - 1.916
-     - 1.275
+     - 3.090
+     - 1.911
+     - 1.272
    * - ``core_clk`` clock tree path, min
-     - 0.878
-     - 0.572
-     - 0.402
+     - 0.838
+     - 0.540
+     - 0.376
    * - ``core_clk`` clock tree path, max
-     - 2.487
-     - 1.542
-     - 1.018
+     - 2.496
+     - 1.544
+     - 1.019
    * - ``ctrl_clk`` clock tree path, min
-     - 2.360
-     - 1.463
-     - 0.989
+     - 2.362
+     - 1.464
+     - 0.990
    * - ``ctrl_clk`` clock tree path, max
      - 2.459
-     - 1.531
-     - 1.031
+     - 1.530
+     - 1.030
 
 The setup figures are negative and the hold figures large because they are
 measured against the edge at the clock pin, which the block's registers see
 one clock tree later. Over all 103 inputs that have arcs, taking the larger of
-the rising and falling input, the largest hold requirement is 1.798 ns at
-slow (``axil_bready``), 1.113 ns at typical and 0.767 ns at fast (both at
-``axil_wdata[31]``). The largest setup requirement is at ``px_valid``:
-0.773, 0.419 and 0.223 ns.
+the rising and falling input, the largest hold requirement is 1.799 ns at
+slow (``axil_bready``), 1.118 ns at typical (``px_data[5]``) and 0.767 ns
+at fast (``axil_wdata[31]``). The largest setup requirement is at
+``px_valid``: 0.585, 0.302 and 0.148 ns.
 
 How the views are checked
 -------------------------
@@ -919,23 +925,24 @@ timing ``ttp.v`` in ``sta`` with each corner's cells, SPEF and ``ttp_func.sdc``.
 The worst setup slack at slow and the worst hold slack at fast must lie within
 5 ps of sign-off's, as recorded in ``runs/signoff.csv``.
 
-In ``make signoff`` on run r23, after ``--record`` had written the record of
-this layout, all 158 checks passed. The SPEF's setup slack at slow
-(0.10451 ns) and hold slack at fast (0.05572 ns) matched the recorded
-0.104516 and 0.055711 ns to within 0.1 ps. The models agreed with the
-block's own timing within 0.5 ps on all 174 figures, the largest difference being the clock to
-output of ``res_tlast`` at typical. The written SDC files gave the same slack
-as the committed ones on the 160 worst endpoints of each of the three modes
-(setup and hold, slow and fast). The worst hold path is inside the block, so
-the reference register of the input budgets (see How the views are made) does
-not show in it. The LEF's 196 pins hold the DEF's 341 rectangles and 1,030
-rectangles of the pins' own metal, and the GDS has a pin shape (datatype 2)
-and a label (datatype 25) on each DEF pin. Of the 49,328 instances of
-``ttp.v``, no driver with a load lacks parasitics, and 845 drivers have no
-wire and no load. They are the 825 open outputs of the spare cells, 16 unused
-SRAM outputs and the four unused address bits. Of the 111 inputs, 107 have an
-antenna diode on their net, and the other four are the unused address bits,
-which reach no gate.
+In ``make views-check`` on the working build of run r24, after ``--record``
+had written the record of this layout, all 158 checks passed. The SPEF's
+setup slack at slow (0.11328 ns) and hold slack at fast (0.03869 ns) matched
+the recorded 0.113282 and 0.038677 ns to within 0.1 ps. The models agreed with
+the block's own timing within 0.5 ps on all 174 figures (four-digit
+figures), the largest difference being the clock to output of ``res_tlast``
+at typical. The
+written SDC files gave the same slack as the committed ones on the 160 worst
+endpoints of each of the three modes (setup and hold, slow and fast). The
+worst hold path is inside the block, so the reference register of the input
+budgets (see How the views are made) does not show in it. The LEF's 196 pins
+hold the DEF's 341 rectangles and 1,027 rectangles of the pins' own metal,
+and the GDS has a pin shape (datatype 2) and a label (datatype 25) on each
+DEF pin. Of the 50,761 instances of ``ttp.v``, no driver with a load lacks
+parasitics, and 845 drivers have no wire and no load. They are the 825 open
+outputs of the spare cells, 16 unused SRAM outputs and the four unused
+address bits. Of the 111 inputs, 107 have an antenna diode on their net, and
+the other four are the unused address bits, which reach no gate.
 
 ``make chip-trial`` builds a chip of 1951.2 x 1428.84 um around the block from
 the LEF, the Liberty models, the netlist, the SPEF and the SDC views alone. A
@@ -948,12 +955,13 @@ inside the block, the trial moves each reference to the block's clock pin with
 that register's latency, measured on ``ttp.v`` and the SPEF. Path exceptions
 that lie wholly inside the block, such as the update array's two-cycle
 rounding path of release 1.4, are dropped, because the timing model already
-holds them. On the views of run r23, in ``make signoff``, it passed with no
-router violation, no open net, no wire within spacing of an obstruction, 168
-VDD and 150 VSS feeds with no strap unfed, and a worst slack of 0.732 ns setup
-at slow and 0.125 ns hold at fast in the functional mode (0.712 and 0.125 ns
-on the 1.4.1 views, run r22, 0.710 and 0.142 ns on the 1.4 views, run r21,
-and 1.464 and 0.132 ns on the 1.1 views, run r10).
+holds them. On the views of run r24 (``make chip-trial`` on the working
+build) it passed with no router violation, no open net, no wire within
+spacing of an obstruction, 168 VDD and 150 VSS feeds with no strap unfed, and
+a worst slack of 0.788 ns setup at slow and 0.125 ns hold at fast in the
+functional mode (0.732 and 0.125 ns on the 1.4.2 views, run r23, 0.712 and
+0.125 ns on the 1.4.1 views, run r22, 0.710 and 0.142 ns on the 1.4 views,
+run r21, and 1.464 and 0.132 ns on the 1.1 views, run r10).
 On the release 1.0 LEF its router reported no violation either, because it
 ends each wire on an obstruction that covers the pin, and the trial failed on
 its own spacing check of the wires against the obstructions.
@@ -967,7 +975,7 @@ Limitations
 -----------
 
 * The models show a large hold requirement at the input pins (up to
-  1.798 ns at slow, 1.113 ns at typical and 0.767 ns at fast in run r23),
+  1.799 ns at slow, 1.118 ns at typical and 0.767 ns at fast in run r24),
   because the clock trees are deep. A chip that balances
   only to the block's clock pins will see hold violations there.
 * The models contain no derates. The integrator applies their own OCV. At

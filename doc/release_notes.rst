@@ -2,6 +2,104 @@
 Timing-tool processor: release notes
 =========================================
 
+Release 1.4.3
+=============
+
+Release 1.4.3 is the RTL of release 1.4.1 with an antenna diode beside every
+SRAM pin. Synthesis, floorplan, placement and the clock trees are those of
+1.4.1 and 1.4.2; the layout is new from the global route on, and the clock
+ECO stage of 1.4.2 runs on it. The clocks, the function, the register map
+(``INFO.REVISION`` still reads 1), the outline, the pins and their order are
+those of 1.4.
+
+The release was built from a clean clone of commit 3d82a00 with an empty
+``build/`` (``make final views``, 8 threads), GDS sha256
+``adcab81a2d787cfb7439012704e69559fecccab5116702621dd0fc98d9daebaf``
+(run r24), and the working build gave the same GDS. On that clone at commit
+e586b43 ``signoff run signoff/ttp.toml --release`` gave SIGNOFF PASS (32
+checks passed, ``lock`` 3 of 3, all 17 planted faults caught, ``record`` 16
+of 16), and the own scripts that ``make signoff`` adds, run one by one
+beside it, all passed, ``make diode-check`` and ``make antenna-strict``
+among them; ``make signoff`` as one command was not run. The kit's extra DRC rules
+(``signoff/ttp_extra_rules.toml``) were started on the release GDS and had
+not finished when these notes were written; the 1.4.2 GDS passed them.
+
+Mended
+------
+
+* Antenna faults at SRAM inputs. With the gates and wire inside the SRAMs'
+  layouts counted, and a driver counted for a layer only where that layer or
+  a lower one joins it to the gate, the 1.4.2 GDS had four inputs of basis
+  SRAMs 1 and 2 at ratios of 241 to 275 against the limit of 200 (three in
+  basis 1, one in basis 2). Sign-off's ``antenna`` check and the router's
+  both passed that layout. The SRAMs' own wire already takes a
+  large share of the limit (up to 178 of 200 at ``B_BIST_EN``, up to 82 at
+  the 0.20 um2 address gates, from their LEF), and the tied BIST address
+  inputs are driven by tie cells that stood 464 to 600 um from their pins.
+  Every SRAM signal input (1,248, the clock pins among them) and every cell
+  input that an SRAM output drives (240) now has an ``sg13g2_antennanp`` on
+  its net beside the pin, put in before the first global route and again
+  after each ECO's edits (``flow/macro_diodes.tcl``).
+* ``make antenna-strict`` runs the kit's antenna deck on the GDS with those
+  two changes, written at run time, and fails on any marker but a metal
+  ratio of 200 to 220, which the sign-off command's notes for the kit let
+  stand in this reading. ``make diode-check`` fails where an SRAM input
+  lacks a diode within 45 um or a gate that an SRAM drives lacks one within
+  20 um. Both fail on the 1.4.2 layout, pass on 1.4.3, and run in ``make
+  signoff``.
+
+.. list-table:: Main figures (sign-off unless marked)
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.2
+     - 1.4.3
+   * - setup at slow, functional
+     - +0.105 ns
+     - +0.113 ns
+   * - hold at fast
+     - +0.056 ns
+     - +0.039 ns
+   * - power on the workload (goal at most 25.0 mW)
+     - 24.806 mW
+     - 24.808 mW
+   * - operating power, line stream
+     - 58.883 mW
+     - 58.899 mW
+   * - ``core_clk`` at the registers, slow (``make clock-report``)
+     - 2.304 to 2.598 ns
+     - 2.304 to 2.607 ns
+   * - antenna diodes in the layout
+     - 211
+     - 1,656
+   * - strict antenna markers over 220 (``make antenna-strict``)
+     - 38, on four SRAM inputs
+     - 0
+   * - strict antenna markers at 200 to 220, standing
+     - 66
+     - 8, on one flop input at 200.07
+   * - cell area
+     - 658,286 um2
+     - 666,083 um2
+
+For the chip, the new layout means every mask again. Pins, pin shapes,
+straps and the outline are unchanged; the Liberty models and the abstract
+LEF were written again from the new layout.
+
+Open and known limits
+---------------------
+
+* One flop input, ``u_basis_update.lane_residual[15]`` (D), reads 200.07 on
+  Metal4 and above in the strict reading, which lets up to 220 stand; the
+  router's check reads it at 199.12, leaving out the pin's own Metal1, and
+  puts no diode on it.
+* Hold at fast is +0.039 ns (1.4.2: +0.056 ns). The worst hold path runs
+  from ``u_basis_memory.updating`` to the scan input of
+  ``u_line_sequencer.line_proj_shift[0]``; it lies above the clock ECO's
+  hold repair margin of 0.02 ns, so that repair changed no cell. Why this
+  path lost margin against 1.4.2 was not traced.
+* The README lists the rest.
+
 Release 1.4.2
 =============
 

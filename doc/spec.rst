@@ -524,8 +524,8 @@ Inside the block the faster clock changes four things:
   derived again at 7.692 ns (Budgets),
 * every clock net keeps the fanout limit of eight, and the gated branches of
   ``core_clk`` are balanced to one mean after the split; from release 1.4.2
-  a clock ECO on the routed database moves every leaf that lies more than
-  0.15 ns from the registers' median at slow. In release 1.3 the
+  a clock ECO on the routed database moves, in up to three rounds, every
+  leaf that lies more than 0.15 ns from the registers' median at slow. In release 1.3 the
   clock reached the registers between 2.064 and 3.069 ns at the slow corner
   (``make clock-report`` on the 1.3 layout), a spread that a 7.692 ns period
   cannot afford.
@@ -794,7 +794,8 @@ of the same delay at slow (31 buffers to 15 cells, 13 of which stay once the
 branch balance has run again). Sign-off's clock group
 fell from 5.04 mW (run r20) to 4.34 mW, and the workload's power from 25.585
 to 24.895 mW. The layout of release 1.4.2 draws 24.806 mW on the same
-workload (run r23). The release notes give the tables.
+workload (run r23), and that of release 1.4.3, with its 1,490 SRAM pin
+diodes, 24.808 mW (run r24). The release notes give the tables.
 
 
 Floorplan
@@ -1697,6 +1698,32 @@ inputs.
 None drives a scan pin, because the scan swap and the stitching connect
 ``SCE`` and ``SCD``, and none a bit of logic, because synthesis folds constants
 into the gates.
+
+Antenna diodes
+--------------
+
+The block holds three kinds of ``sg13g2_antennanp`` (run r24, release
+1.4.3):
+
+* one beside each of the 107 inputs that reach a gate, for the chip's long
+  wires (the clock inputs' after the tree);
+* one beside each SRAM signal input (1,248, the SRAM clock pins among them)
+  and beside each cell input that an SRAM output drives (240, the SRAM
+  output buffers and two wire buffers), put in before the first global route
+  and again after each ECO's edits (``flow/macro_diodes.tcl``), 1,490 in
+  all;
+* those of the router's antenna repair, 59.
+
+The SRAM pins need their own. The SRAMs' LEF gives an input's own wire up
+to 178 of the ratio limit of 200 (``B_BIST_EN`` of the two-port SRAM), and
+the tied inputs of the BIST port are driven by tie cells that may stand
+hundreds of um from the pin. A piece of route at the pin that joins its
+driver only through a higher metal then counts against the SRAM's small gate
+alone; the router's check, which takes the SRAM input from its LEF, passed
+such inputs in the 1.4.2 layout. ``make diode-check`` requires a diode within 45 um of each SRAM
+input and 20 um of each gate that an SRAM drives, and ``make antenna-strict``
+judges the GDS with the gates inside the SRAMs and a driver counted only
+from the metal that joins it.
 
 
 Spare cells

@@ -275,3 +275,17 @@ before the clock tree. Each row has a record beside this file.
      - 0 router violations, DRC (main rules) and LVS passed; extra rules 862, 0 markers
      - 658,286 um2 cells, 24.806 mW (goal 25.0 met), ``core_clk`` 2.30
        to 2.60 ns at slow (0.295)
+   * - r24
+     - 3d82a00 (working build and clean clone; views and record e586b43)
+     - release 1.4.3: an antenna diode beside every SRAM input and every
+       gate that an SRAM drives, new layout from the global route; strict
+       antenna run and diode check
+     - -0.657 at global route, +0.113 (sign-off)
+     - 0 (sign-off)
+     - +0.039 (fast)
+     - 0 at global route
+     - 0 router violations, DRC (main rules) and LVS passed; strict
+       antenna run: no fault, one flop input standing at 200.07; extra rules
+       not finished on the release GDS
+     - 666,083 um2 cells, 24.808 mW (goal 25.0 met), ``core_clk`` 2.30
+       to 2.61 ns at slow (0.303)
