@@ -105,10 +105,10 @@ The project needs, on the machine:
 - The clock ECO on this layout ran its three rounds and stopped with leaves up to 0.153 ns after the median at slow, 3 ps outside its 0.15 ns band (spread 0.303 ns, 2.304 to 2.607 ns, within the 0.5 ns target). Its rounds fed the line gate and 14 late leaves from earlier points, over up to 500 um of new clock wire, and put 9 early leaves behind a delay cell; the new feeds' inputs came out 0.002 to 0.095 ns earlier than the stage's guess (0.25 ns per mm), and the next round corrected them.
 - Hold at fast is +0.039 ns (1.4.2: +0.056 ns). The worst hold path runs from `u_basis_memory.updating` to the scan input of `u_line_sequencer.line_proj_shift[0]`; it lies above the clock ECO's repair margin of 0.02 ns, so that repair changed no cell. Why it lost margin against 1.4.2 was not traced.
 - Setup at slow is +0.113 ns. The worst path still runs from the sequencer's `stage_valid[3]` to the projection's accumulators through the chain of `sg13g2_buf_1` that the global route's repair inserted; the ECO's setup repair (sizing only) did not shorten it.
-- Sign-off's `rtl` equivalence of this netlist left 1 of 11,802 compare points to 20,000 random cycles (`u_projection.product[1][43]`), not a full proof.
+- Sign-off's `rtl` equivalence of this netlist left 1 of 11,802 compare points to 20,000 random cycles (`u_projection.product[0][43]` in the release run), not a full proof.
 - The routed netlist's latency run now gives the flip-flop models a 10 ps clock-to-output delay. With zero delays Icarus let registers on deeper clock branches take their drivers' new values at the same edge, and the run read coefficients one count high on the 1.4.1 layout (the release 1.4 layout happened to pass). Hold with real delays is judged by sign-off's `slack`.
 - Sign-off's faults check counts a failing extra bench as an error of `coverage`, not as a caught fault, so the two planted faults of `ttp_meet_tb` are caught through `make meet-rtl`, which runs the same bench with Verilator outside sign-off.
-- The power goal is met with 0.194 mW to spare. Sign-off's activity comes from a simulation without cell delays, so glitch power is left out.
+- The power goal is met with 0.192 mW to spare. Sign-off's activity comes from a simulation without cell delays, so glitch power is left out.
 - The delay cells of the clock tree match each chain's delay at slow within 0.06 ns; at fast they were not matched, and the ECO's hold repair and `ctrl_clk` balance run on the result.
 - The update array's rounding path from the `RATE` copies is a two-cycle path in the functional SDC. Its proof is the RTL assertion and the pass timing written in the specification (Pipeline), not a formal proof; sign-off says it does not prove it.
 - Three mutants survive the testbenches and change no output: an SRAM memory enable stuck at 1 while idle, the tie-low of `INFO.REVISION` bit 2 stuck at 0, and `refused` stuck at 1 in the enable of the `LINES_DROPPED` clock gate. The locked testbench cannot be given more tests, and `ttp_meet_tb` tests only what it was written for.
