@@ -222,6 +222,9 @@ Sign-off
    * - ``bash .ci/run`` (clean clone of e586b43, ``CI=true``, empty
        ``HOME``, four cores)
      - exit 0 in 16 min 27 s
+   * - ``bash .ci/run`` (clean clone of 2e1ed23, ``CI=true``, empty
+       ``HOME``, five cores)
+     - exit 0 in 12 min 24 s
    * - the kit's extra DRC rules (``signoff run
        signoff/ttp_extra_rules.toml --only drc -j 2`` on a copy of this
        layout's ``final.odb``, ``final.gds`` and ``1_synth.v``)
